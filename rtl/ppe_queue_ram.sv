@@ -1,0 +1,24 @@
+// Queue memory of 128 words of 64 bits with one read and one write port on one clock.
+module ppe_queue_ram (
+  input  logic        clk,
+  input  logic        read,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_128x64 macro (
+    .rclk(clk),
+    .ren_in(read),
+    .raddr_in(read_address),
+    .rdata_out(read_data),
+    .wclk(clk),
+    .wen_in(write),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in({64{1'b1}})
+  );
+
+endmodule
