@@ -1,0 +1,141 @@
+Planet-PPE design review
+========================
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through
+it. Each row is a fault that was shown with a failing case, with its fix in the plan and the run that covers
+it. Rows O, L and B come from the first review (ordinary operation, limits and mode changes, budgets). Rows
+R1 to R4 come from a second review of the fixed plan. Bench runs are named by their plusargs, and the other
+runs are the sign-off command, the project's own scripts and the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - A directory result returning while another context's S4 used both register write ports needed a third
+       write port.
+     - high
+     - Each context has its own directory entry and status registers, read in S2 like the header, so r0 to r7
+       keep two write ports.
+     - ``test=workload`` (reads in every context between dual-write instructions, checked against the
+       reference model)
+   * - O2
+     - A pending write that drained in the cycle after the ways sampled a read of its set was missed by a
+       compare one cycle later, and a sharer bit was lost.
+     - high
+     - The pending buffer is compared in S3, when the data returns, including the entry that drains in that
+       cycle, and a write never merges into a draining entry.
+     - directory pipeline model in Murphi, ``test=forward``
+   * - O3
+     - Unit clock gates enabled only by their own unit's state could not wake, so the first header into an
+       idle block was lost.
+     - high
+     - Each unit gate takes its own state or the registered request from upstream, and the inbound write side
+       and ``in_ready`` are never gated.
+     - ``test=idle`` (one message after a long idle), idle and quarter-load power runs
+   * - O4
+     - The hardware's error header for an unconfigured type had no egress credit or S4 slot and could collide
+       with a push or overrun the queue.
+     - medium
+     - An unconfigured type starts the handler at address 0, which answers through the normal credit and S4
+       slot.
+     - ``test=backpressure`` (unconfigured types under egress back-pressure)
+   * - O5
+     - Choosing ``CONTEXTS`` to reach 50,000 instances could be read as logic added to reach a size.
+     - medium
+     - No change. The context count is the requirements' own sizing parameter, more contexts keep the issue
+       slots full while handlers wait, and their leakage counts in the idle ratio.
+     - trial synthesis and placement record of the count for each ``CONTEXTS`` tried
+   * - L1
+     - After a core reset in mid-traffic, flops behind closed clock gates missed the synchronous reset and
+       ``out_valid`` came up unknown from a random start.
+     - high
+     - Every clock-gate enable is ORed with the synchronised reset.
+     - ``test=reset_core`` from a random start, four-state reset simulation
+   * - L2
+     - Register and bank gates without ``scan_en`` on their test pin left most register-file flops unclocked
+       during shift.
+     - high
+     - Every clock gate's test pin takes ``scan_en``.
+     - scan shift simulation through every chain
+   * - L3
+     - A raw entry write in the first cycle after reset collided with the sweep or was overwritten by it.
+     - medium
+     - The configuration barrier also waits for the end of the sweep.
+     - ``test=reset_core`` (raw write in the first cycle after reset, read back), ``test=ecc``
+   * - L4
+     - Younger messages overtook a waiting configuration packet, which starved at full load because the
+       contexts were never all idle.
+     - high
+     - A configuration packet stops the grant of every younger window entry.
+     - ``test=config`` (configuration packets in mid-traffic at full rate)
+   * - L5
+     - ``in_ready`` and ``out_valid`` stayed high into the first cycle of reset, so a transfer completed into
+       logic being reset.
+     - high
+     - Both are masked by the synchronised reset after their flops.
+     - ``test=reset_core``, ``test=reset_both`` (reset during a transfer)
+   * - B1
+     - At a quarter of full rate one running handler kept the whole issue pipeline clocked, giving a ratio of
+       41 to 44 %.
+     - high
+     - The S1 to S4 registers are gated by the valid bit of the stage before.
+     - quarter-load power ratio from ``test=quarter``
+   * - B2
+     - An all-LVT design leaked about 0.42 mW at SS, most of an idle budget of 0.6 to 0.75 mW.
+     - high
+     - RVT first, LVT and SLVT only where slack needs them, Vt recovery after routing, leakage budget of
+       0.3 mW.
+     - idle ratio from ``test=idle``, leakage and SLVT share from the trial placement on
+   * - B3
+     - Ring ranks in the die corners sat 79 um from the nearest bump of one rail and would set the worst
+       drop.
+     - medium
+     - Ranks at x 40 to 60 and W-60 to W-40, each between a VDD and a VSS bump, and M8 and M9 sized for the
+       corners.
+     - sign-off IR run with the bumps as sources, on ``test=workload`` activity
+   * - B4
+     - At 53 % the four-context die was 7 to 10 um shorter than the band, gap and macro stack.
+     - medium
+     - A 30 um band with ring pins at two-track spacing on M4 and M6, and both macro stacks flush north.
+     - floorplan check in CI at every outline tried, placement at the frozen outline
+   * - B5
+     - A synthesized count of 50,000 ended near 58,000 instances once layout added hold buffers, port
+       buffers, repeaters and trees.
+     - medium
+     - The count compared with 50,000 is that of the placed and repaired design, fill and taps aside.
+     - trial placement record
+   * - R1
+     - Messages ahead of the enabling configuration packet filled the four-entry window and the packet could
+       never be reached, so the engine hung.
+     - high
+     - While the enable bit is clear the window is processed in arrival order and ordinary messages are sent
+       back as refused headers, so every configuration packet is reached.
+     - ``test=config`` (messages before the enabling packet), protocol model in Murphi
+   * - R2
+     - A reset that asserted asynchronously reached synchronous reset logic, clock-gate enables and live port
+       masks in the middle of a cycle.
+     - high
+     - Two plain stages follow the synchroniser's capture pair, so assertion as well as release acts on a
+       clock edge.
+     - ``test=reset_core``, ``test=reset_fabric``, ``test=reset_both`` at the 8-cycle minimum, four-state
+       reset simulation
+   * - R3
+     - An engine whose inbound acceptance waits for outbound space, facing a receiver that waits to send to
+       it, could deadlock.
+     - high
+     - The receiver of ``out_header`` must keep accepting while its own sends to the engine are blocked, with
+       buffering for what the engine can still send.
+     - protocol model in Murphi with and without the receiver rule, ``test=backpressure``
+   * - R4
+     - A configuration barrier that tested the pending buffer while the last handler's write was still in S4
+       could act before that write was visible to a raw entry read.
+     - high
+     - The barrier first waits for no instruction in S1 to S4 and no outstanding read, and only then for an
+       empty pending buffer and the end of the sweep.
+     - ``test=config`` (raw entry read straight after a handler's write), directory pipeline model in Murphi
