@@ -101,6 +101,9 @@ still send up to (132 + ``CONTEXTS``) x h + 128 headers, where h is the number o
 and the receiver must hold or pass on that many without waiting for ``in_ready``. The interface note gives the
 rule (section *Ordering*), and the model-checking note gives the case that deadlocks without it.
 
+The home protocol also assumes that the headers of this engine reach each node in the order in which they
+leave ``out_header``. The network between the engines and the nodes must keep that order per destination.
+
 Clocks and resets
 -----------------
 
