@@ -29,14 +29,15 @@ Port                Dir    Width        Clock       Use
 ``ring_out``        out    528          fabric      ring segment to the east neighbour
 ``scan_en``         in     1                        scan shift enable, 0 in functional mode
 ``test_mode``       in     1                        test mode, 0 in functional mode
-``scan_in``         in     16                       scan chain inputs, chains 0 to 13 on ``core_clk``
-``scan_out``        out    16                       scan chain outputs, chains 14 and 15 on ``fabric_clk``
+``scan_in``         in     16                       scan chain inputs
+``scan_out``        out    16                       scan chain outputs
 ==================  =====  ===========  ==========  ==========================================================
 
 A transfer takes place on a rising ``core_clk`` edge at which both valid and ready are high. A sender may
 offer a header before ready is high and must then hold it unchanged until the transfer. ``in_ready`` may
 fall without a transfer only when the block enters reset. In functional mode ``scan_en`` and ``test_mode``
-are 0, and ``scan_out`` has no defined value.
+are 0, and ``scan_out`` has no defined value. Scan chains 0 to 13 are clocked by ``core_clk`` and chains 14
+and 15 by ``fabric_clk``.
 
 Headers
 -------
@@ -66,7 +67,7 @@ Three outbound types are produced by the hardware itself.
 Type            Code    Content
 ==============  ======  ================================================================================
 refused         0x3e    the inbound header unchanged, except type = 0x3e and bits [61:56] = its original type
-raw entry       0x3d    bits [79:72] set, [65:64] way, [63:0] the raw 64-bit entry, every other bit 0
+raw entry       0x3d    type 0x3d, bits [79:72] set, [65:64] way, [63:0] the raw 64-bit entry, other bits 0
 (microcode)     any     bits [127:64] the result of ALU 1, bits [63:0] the result of ALU 0
 ==============  ======  ================================================================================
 
@@ -240,8 +241,8 @@ Bits      Meaning
 [63:9]    zero
 ========  ===============================================================================
 
-The entry register receives the corrected entry of the way in status bits [2:1], including its check bits as
-stored. The entry is not written back by the read. A corrected error stays in the array until the entry is
+The entry register receives the corrected entry of the way in status bits [2:1]. Its check bits [63:57] are
+as stored, so an error in a check bit stays visible there. The entry is not written back by the read. A corrected error stays in the array until the entry is
 next written.
 
 A directory write stores bits [56:0] of the result of ALU 1 with fresh check bits, at the set of the context's
@@ -259,7 +260,8 @@ Messages and configuration packets are taken from the inbound queue in arrival o
 dispatch window. A message starts its handler on an idle context when no running handler holds the same
 directory set and no configuration packet is older than it in the window. The oldest message that can start
 does start, so a message that waits for its set does not hold up messages to other sets. Each context runs
-one handler at a time, and issues at most one microinstruction every four cycles. The sequencer issues one
+one handler at a time, and issues at most one microinstruction every four cycles. A message goes to the
+lowest-numbered idle context, which the microcode can read as the context number. The sequencer issues one
 microinstruction per cycle, from the contexts that are ready, in round-robin order.
 
 The outcome where requests meet on one resource is as follows.
@@ -312,7 +314,8 @@ Counting the rising edges of the domain's clock after the pin changes (the edge 
 not counted):
 
 - from the 2nd edge after ``core_rst_n`` falls, the core domain is in reset. ``in_ready`` and ``out_valid``
-  are low from that edge on, and every control register takes its reset value from the 3rd edge.
+  are low from that edge on, and every control register takes its reset value from the 3rd edge. Headers
+  transferred at the 1st and 2nd edge are taken into the queue and then lost with it.
 - the core domain leaves reset at the 4th edge after ``core_rst_n`` rises. ``in_ready`` is high from that edge
   on, so a header can be transferred at the 5th edge. The directory sweep then takes 256 cycles.
 - core reset empties both queues and the window, stops every handler, clears the enable bit and the dispatch
