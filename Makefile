@@ -1,0 +1,98 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+export FLOW_HOME
+export FLOW_BUILD := build/flow
+include flow/config.mk
+export RTL_FILES ?= $(shell $(PYTHON) scripts/design_files.py design.json)
+
+STAMP = $(PYTHON) scripts/stamp.py
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+LOGS = $(FLOW_BUILD)/logs
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+settings = $(foreach name,$(1),'$(name)=$(strip $($(name)))')
+
+SYNTH_SETTINGS = VT_FLAVOURS MACROS DONT_USE_CELLS SYNTH_CLOCK_PERIOD ABC_SCRIPT ADDER_MAP
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT DIE_WIDTH CORE_MARGIN SYNTH_TO_PLACE_GROWTH MACRO_HALO \
+  RING_BAND_HEIGHT RING_BAND_DENSITY
+PLACE_SETTINGS = CORNERS PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC
+
+.PHONY: all synth floorplan gplace place report image ci-flow check-floorplan check-floorplan-fails ci clean-flow
+all: place
+
+$(LOGS):
+	mkdir -p $(LOGS) $(FLOW_BUILD)/reports
+
+# SYNTHESIS
+synth: | $(LOGS)
+	$(STAMP) $(FLOW_BUILD)/1_synth.stamp --log $(LOGS)/1_synth.log \
+	  --inputs $(RTL_FILES) flow/synth.tcl --settings $(call settings,$(SYNTH_SETTINGS)) \
+	  --outputs $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth.hier.tsv -- yosys -c flow/synth.tcl
+	@$(PYTHON) scripts/cell_count.py $(FLOW_BUILD)/1_synth.v
+
+# FLOORPLAN, POWER GRID AND SCAN SWAP
+floorplan: synth
+	$(STAMP) $(FLOW_BUILD)/2_floorplan.stamp --log $(LOGS)/2_floorplan.log \
+	  --inputs $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth.hier.tsv flow/setup.tcl flow/floorplan.tcl \
+	    flow/pdn.tcl flow/scan.tcl \
+	  --settings $(call settings,$(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS)) \
+	  --outputs $(FLOW_BUILD)/2_floorplan.odb -- $(OPENROAD) flow/floorplan.tcl
+
+# PLACEMENT
+gplace: floorplan
+	$(STAMP) $(FLOW_BUILD)/3_1_gplace.stamp --log $(LOGS)/3_1_gplace.log \
+	  --inputs $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/1_synth.hier.tsv flow/setup.tcl \
+	    flow/global_place.tcl flow/scan.tcl $(SDC_FILES) \
+	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS)) \
+	  --outputs $(FLOW_BUILD)/3_1_gplace.odb -- $(OPENROAD) flow/global_place.tcl
+
+place: gplace
+	$(STAMP) $(FLOW_BUILD)/3_place.stamp --log $(LOGS)/3_place.log \
+	  --inputs $(FLOW_BUILD)/3_1_gplace.odb flow/setup.tcl flow/place.tcl $(SDC_FILES) \
+	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS)) \
+	  --outputs $(FLOW_BUILD)/3_place.odb -- $(OPENROAD) flow/place.tcl
+
+# REPORTS
+report: place
+	for mode in func shift; do \
+	  REPORT_STAGE=3_place REPORT_MODE=$$mode $(OPENROAD) flow/report.tcl > $(LOGS)/3_place_report_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/3_place_report_$$mode.log; exit 1; }; \
+	  cat $(FLOW_BUILD)/reports/3_place_$$mode.txt; \
+	done
+
+image: place
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=3_place $(OPENROAD) flow/image.tcl > $(LOGS)/3_place_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/3_place_image.log; exit 1; }
+	@echo "picture in $(FLOW_BUILD)/3_place.png"
+
+# CI
+# The flow runs through global placement, is checked in both modes, and is then judged early.
+ci-flow: gplace
+	for mode in func shift; do \
+	  CHECK_STAGE=3_1_gplace CHECK_MODE=$$mode $(OPENROAD) flow/checks.tcl > $(LOGS)/3_1_gplace_checks_$$mode.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|checks)" $(LOGS)/3_1_gplace_checks_$$mode.log; \
+	  grep -q "^checks .* clean" $(LOGS)/3_1_gplace_checks_$$mode.log && [ $$status -eq 0 ] || exit 1; \
+	done
+	signoff run signoff/ppe.toml --early $(FLOW_BUILD)/3_1_gplace.odb --out build/signoff_early
+
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/3_1_gplace.odb \
+  --hierarchy $(FLOW_BUILD)/1_synth.hier.tsv
+
+check-floorplan: gplace
+	$(CHECK_FLOORPLAN)
+
+# The check must fail on the bad settings of tests/cases, naming each fault listed there.
+check-floorplan-fails: gplace
+	@if $(CHECK_FLOORPLAN) $(addprefix --setting ,$(shell cat tests/cases/floorplan_bad.settings)) \
+	    > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed the bad settings"; exit 1; fi
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(LOGS)/check_floorplan_bad.log || { echo "not reported: $$expected"; exit 1; }; \
+	done < tests/cases/floorplan_bad.expected
+	@echo "check_floorplan fails on tests/cases/floorplan_bad.settings as expected"
+
+ci: ci-flow check-floorplan check-floorplan-fails
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+-include formal/model.mk

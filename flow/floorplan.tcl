@@ -1,0 +1,203 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+# NETLIST
+read_physical
+read_libraries slow
+read_verilog $build_dir/1_synth.v
+link_design $::env(DESIGN_NAME)
+apply_settings
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+load_hierarchy $build_dir/1_synth.hier.tsv
+
+# Synthesis buffers go before sizing the outline, so that repair_design buffers by distance.
+remove_buffers
+repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
+repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+
+# OUTLINE
+# The utilization counts standard cells as placed (scan flops included) and macros over the core.
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set twin [scan_twin $master]
+  if {$twin ne "" && ![in_module [$inst getName] ppe_reset_sync]} {
+    set scan_growth [expr {$scan_growth + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set placed_estimate [expr {($cell_area + $scan_growth) * $::env(SYNTH_TO_PLACE_GROWTH)}]
+
+set margin $::env(CORE_MARGIN)
+set aspect $::env(CORE_ASPECT)
+if {$::env(DIE_WIDTH) ne ""} {
+  set die_width $::env(DIE_WIDTH)
+} else {
+  set core_area [expr {($placed_estimate + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+  set die_width [expr {sqrt($core_area * $aspect) + 2 * $margin}]
+}
+# Die sides are multiples of 0.54 um, two rows and ten sites.
+set die_width [expr {0.54 * round($die_width / 0.54)}]
+set die_height [expr {0.54 * round(($die_width - 2 * $margin) / $aspect / 0.54) + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set estimate [expr {100.0 * ($placed_estimate + $macro_area) / ($core_width * $core_height)}]
+puts [format "OUTLINE die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "OUTLINE cells %.0f um2 (scan %.0f), macros %.0f um2, estimated utilization %.1f %% (target %s %%)" \
+  $placed_estimate $scan_growth $macro_area $estimate $::env(CORE_UTILIZATION)]
+
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# MACROS
+# Places follow the data flow: headers enter north and leave south, microcode sits north-west
+# beside the sequencer, the directory north-east, and the ring band along the south edge.
+# Coordinates are from the south-west corner of the core.
+# A macro's x is kept on the site grid and its y on the 48 nm M4 track pitch, on which its pins lie.
+proc place_at {inst x y orientation} {
+  set x [expr {$::margin + 0.054 * round($x / 0.054)}]
+  set y [expr {0.048 * round(($::margin + $y) / 0.048)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+set microcode [macros_in fakeram_256x128 ppe_sequencer 2]
+set ways [macros_in fakeram_256x64 ppe_directory 4]
+set inbound [macros_in fakeregfile_128x64 ppe_inq 2]
+set egress [macros_in fakeregfile_128x64 ppe_egress 2]
+
+# Microcode banks north-west, both mirrored so that their pins face east, 7 um channel.
+set bank_width [macro_width [lindex $microcode 0]]
+set bank_height [macro_height [lindex $microcode 0]]
+set top [expr {$core_height - 2.0}]
+foreach inst $microcode index {0 1} {
+  place_at $inst [expr {$index * ($bank_width + 7.0)}] [expr {$top - $bank_height}] MY
+}
+
+# Directory ways north-east in two columns of two, pins west, 6 um channel.
+set way_width [macro_width [lindex $ways 0]]
+set way_height [macro_height [lindex $ways 0]]
+foreach inst $ways index {0 1 2 3} {
+  set column [expr {$index / 2}]
+  set row [expr {$index % 2}]
+  set x [expr {$core_width - (2 - $column) * $way_width - (1 - $column) * 6.0}]
+  place_at $inst $x [expr {$top - ($row + 1) * $way_height}] R0
+}
+
+# Queue macros face a shared channel: inbound north centre under the in_* pins, egress south centre.
+set queue_width [macro_width [lindex $inbound 0]]
+set queue_height [macro_height [lindex $inbound 0]]
+place_at [lindex $inbound 0] 60.0 [expr {$top - $queue_height}] MY
+place_at [lindex $inbound 1] [expr {90.0 - $queue_width}] [expr {$top - $queue_height}] R0
+set egress_y [expr {32.0 + (70.0 - 32.0 - $queue_height) / 2}]
+place_at [lindex $egress 0] 95.0 $egress_y MY
+place_at [lindex $egress 1] [expr {135.0 - $queue_width}] $egress_y R0
+
+# ROWS AND TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# SCAN FLOPS
+# Swapped before the regions are made, because a swap creates the flop anew.
+scan_swap
+
+# RING BAND
+proc place_rank {members left bottom right top side} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set left [expr {round($left * $dbu)}]
+  set right [expr {round($right * $dbu)}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= round($bottom * $dbu) && [$box yMax] <= round($top * $dbu)
+        && [$box xMin] <= $left && [$box xMax] >= $right} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
+  set per_row [expr {int(ceil([llength $members] / double([llength $rows])))}]
+  set next 0
+  foreach item $rows {
+    lassign $item y row
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set blocked [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+    set x [expr {$side eq "west" ? $left : $right}]
+    for {set count 0} {$count < $per_row && $next < [llength $members]} {incr count} {
+      set inst [lindex $members $next]
+      set width [[$inst getMaster] getWidth]
+      while 1 {
+        set x0 [expr {$side eq "west" ? $x : $x - $width}]
+        set x0 [expr {$origin + $site * (($x0 - $origin + ($side eq "west" ? $site - 1 : 0)) / $site)}]
+        set clash ""
+        foreach span $blocked {
+          if {$x0 < [lindex $span 1] && $x0 + $width > [lindex $span 0]} { set clash $span }
+        }
+        if {$clash eq ""} break
+        set x [expr {$side eq "west" ? [lindex $clash 1] : [lindex $clash 0]}]
+      }
+      if {$x0 < $left || $x0 + $width > $right} { error "rank flops overflow their region at row y $y" }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x0 $y
+      $inst setPlacementStatus FIRM
+      lappend blocked [list $x0 [expr {$x0 + $width}]]
+      set x [expr {$side eq "west" ? $x0 + $width : $x0}]
+      incr next
+    }
+  }
+  if {$next < [llength $members]} { error "[expr {[llength $members] - $next}] rank flops left unplaced" }
+}
+
+# Rank A sits at x 40 to 60 and rank B at W-60 to W-40, between a VDD and a VSS bump. General
+# logic is held to a fifth of the rest of the band, which keeps it for the ring's repeaters and
+# the port buffers of out_* and the test ports. The blockage leaves the regions out, because the
+# global placer counts a blockage's whole area against any region that it touches.
+set band [expr {$margin + $::env(RING_BAND_HEIGHT)}]
+set rank_x [list 40.0 [expr {$core_width - 60.0}]]
+set gaps [list 0.0 40.0 60.0 [expr {$core_width - 60.0}] [expr {$core_width - 40.0}] $core_width]
+foreach {from to} $gaps {
+  create_blockage -region [list [expr {$margin + $from}] $margin [expr {$margin + $to}] $band] \
+    -max_density $::env(RING_BAND_DENSITY)
+}
+
+# The ranks are placed by bit, each flop level with its port pin, filling the rows of its region
+# from the side nearest the pins. Their wires then run straight along the band. The regions get
+# their members after global placement, which fails on a region with no movable cell.
+lassign [ring_ranks] rank_a rank_b
+foreach name {rank_a rank_b} members [list $rank_a $rank_b] x $rank_x side {west east} {
+  set left [expr {$margin + $x}]
+  set right [expr {$left + 20.0}]
+  place_rank $members $left $margin $right $band $side
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($margin * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($band * $dbu)}]
+  puts "REGION $name [llength $members] flops placed"
+}
+
+# PINS
+source $flow_dir/pins.tcl
+
+# POWER GRID
+source $flow_dir/pdn.tcl
+
+write_db $build_dir/2_floorplan.odb

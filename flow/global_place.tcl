@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+load_stage $build_dir/2_floorplan.odb slow
+set block [ord::get_db_block]
+load_hierarchy $build_dir/1_synth.hier.tsv
+read_mode func
+
+# GLOBAL PLACEMENT
+set arguments [list -density $::env(PLACE_DENSITY)]
+if {$::env(TIMING_DRIVEN)} { lappend arguments -timing_driven }
+global_placement {*}$arguments
+
+# RING REGIONS
+foreach name {rank_a rank_b} members [ring_ranks] {
+  set group [odb::dbGroup_create [$block findRegion $name] $name]
+  foreach inst $members { $group addInst $inst }
+}
+
+# SCAN CHAINS
+scan_stitch
+
+# PORT BUFFERS
+# buffer_ports passes over inputs held by case analysis, so the test controls get theirs by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[[$block findBTerm $port] getNet] getName] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+global_connect
+estimate_parasitics -placement
+write_db $build_dir/3_1_gplace.odb

@@ -1,0 +1,65 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# Rails on M1 and M2, straps on M5 to M7 for the cells and the macros' M4 pins, and wide M8 and
+# M9 straps that only carry power down from the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
+# A 10 um pitch, offset to the bump array, puts two straps of each net under every 16 um bump.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 0.34
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 0.34
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default via arrays between M6 and M7, and M8 and M9, break the cut spacing of the
+# design rules, so both get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# The SRAMs' supply pins run across them on M4 and meet the M5 straps above.
+define_pdn_grid -name macros -macro -cells $::env(MACROS) -voltage_domains CORE \
+  -orient {R0 MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# BUMPS
+# Bumps lie on a 50 um grid from 25 um in at the south-west corner, VDD and VSS in a
+# checkerboard. Each feeds the M9 straps of its net under its 16 um pad, at the pad's centre.
+set pad_half 8.0
+set sources {VDD {} VSS {}}
+set dbu [$block getDbUnitsPerMicron]
+for {set column 0} {25.0 + 50 * $column < $die_width} {incr column} {
+  for {set row 0} {25.0 + 50 * $row < $die_height} {incr row} {
+    set x [expr {25.0 + 50 * $column}]
+    set y [expr {25.0 + 50 * $row}]
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+        set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        if {abs($centre - $x) > $pad_half || $y < [$box yMin] / double($dbu) || $y > [$box yMax] / double($dbu)} continue
+        dict lappend sources $net [list M9 [format %.3f $centre] [format %.3f $y]]
+      }
+    }
+  }
+}
+set handle [open $build_dir/power_sources.toml w]
+foreach net {VDD VSS} {
+  if {![llength [dict get $sources $net]]} { error "no M9 strap of $net under any bump" }
+  set points [join [lmap point [dict get $sources $net] {format {["%s", %s, %s]} {*}$point}] ", "]
+  puts $handle "sources.$net = \[$points\]"
+}
+close $handle
+puts "BUMPS [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points, in $build_dir/power_sources.toml"

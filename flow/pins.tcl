@@ -1,0 +1,77 @@
+# Track grids from the platform's make_tracks: {offset pitch} in um, from the die origin.
+set pin_tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
+set pin_depth 0.192
+
+proc bus_bits {pattern} {
+  set ports [get_ports $pattern]
+  set keyed [lmap port $ports {
+    set name [get_name $port]
+    list [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : -1}] $name
+  }]
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+
+proc on_track {layer position} {
+  lassign [dict get $::pin_tracks $layer] offset pitch
+  return [expr {$offset + $pitch * round(($position - $offset) / $pitch)}]
+}
+
+proc layer_width {layer} {
+  return [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# One pin a slot along a north or south edge, from x0 at the given pitch.
+proc edge_row {names edge layer x0 pitch} {
+  set y [expr {$edge eq "north" ? $::die_height - $::pin_depth / 2 : $::pin_depth / 2}]
+  set x $x0
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location [list [on_track $layer $x] $y] \
+      -pin_size [list [layer_width $layer] $::pin_depth]
+    set x [expr {$x + $pitch}]
+  }
+  return $x
+}
+
+proc centred_row {names edge layer centre pitch} {
+  return [edge_row $names $edge $layer [expr {$centre - $pitch * ([llength $names] - 1) / 2.0}] $pitch]
+}
+
+# West or east column on M4 and M6 together, each at two-track spacing, from y0 upwards.
+proc ring_column {names edge y0 y1} {
+  set x [expr {$edge eq "west" ? $::pin_depth / 2 : $::die_width - $::pin_depth / 2}]
+  set slots {}
+  foreach layer {M4 M6} {
+    lassign [dict get $::pin_tracks $layer] offset pitch
+    for {set y [on_track $layer [expr {$y0 + $pitch}]]} {$y < $y1} {set y [expr {$y + 2 * $pitch}]} {
+      lappend slots [list $y $layer]
+    }
+  }
+  set slots [lsort -real -index 0 $slots]
+  if {[llength $slots] < [llength $names]} {
+    error "$edge ring pins: [llength $names] pins, [llength $slots] slots between y $y0 and $y1"
+  }
+  foreach name $names slot [lrange $slots 0 [llength $names]-1] {
+    lassign $slot y layer
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list $::pin_depth [layer_width $layer]]
+  }
+}
+
+# NORTH
+# Inbound pins stand over the inbound queue macros at x 60 to 90 of the core.
+set north_centre [expr {$margin + 75.0}]
+centred_row [concat in_valid in_ready [bus_bits {in_header[*]}]] north M5 $north_centre 0.192
+centred_row {core_clk core_rst_n} north M5 [expr {$die_width / 2}] 0.96
+
+# SOUTH
+# Outbound pins stand under the egress macros at x 95 to 135; the test ports take the west part.
+set south_centre [expr {$margin + 115.0}]
+centred_row [concat out_valid out_ready [bus_bits {out_header[*]}]] south M5 $south_centre 0.192
+centred_row {fabric_clk fabric_rst_n} south M5 [expr {$die_width / 2}] 0.96
+edge_row [concat test_mode scan_en [bus_bits {scan_in[*]}] [bus_bits {scan_out[*]}]] south M5 \
+  [expr {$margin + 6.0}] 0.48
+
+# WEST AND EAST
+# The ring segment enters west and leaves east inside the ring band.
+ring_column [bus_bits {ring_in[*]}] west $margin [expr {$margin + $::env(RING_BAND_HEIGHT)}]
+ring_column [bus_bits {ring_out[*]}] east $margin [expr {$margin + $::env(RING_BAND_HEIGHT)}]

@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage $build_dir/3_1_gplace.odb slow
+read_mode func
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+
+# DETAILED PLACEMENT
+# The detailed placer takes a partial blockage for a full one, so the ring band's blockages, which
+# kept general logic out of the band in global placement, go before legalisation.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $build_dir/3_place.odb

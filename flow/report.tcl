@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set stage $::env(REPORT_STAGE)
+set mode $::env(REPORT_MODE)
+load_stage $build_dir/$stage.odb slow
+read_mode $mode
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open $build_dir/reports/${stage}_$mode.txt w]
+
+# SETUP BY CLOCK
+foreach clock {core_clk fabric_clk} {
+  set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 1e30]
+  set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  puts $out [format "setup %-10s %-6s WNS %8.1f ps  TNS %10.1f ps  failing %d of %d endpoints" \
+    $clock $mode $worst $total $failing [llength $paths]]
+}
+
+# SIZE
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { incr cells }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set die [$block getDieArea]
+puts $out [format "instances %d standard cells, fill and taps aside" $cells]
+puts $out [format "utilization %.1f %% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+puts $out [format "die %.2f x %.2f um" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+
+# LEAKAGE AT SS
+lassign [sta::design_power [sta::cmd_scene]] internal switching leakage total
+set macro_leakage 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set power [sta::instance_power [get_cells [$inst getName]] [sta::cmd_scene]]
+    set macro_leakage [expr {$macro_leakage + [lindex $power 2]}]
+  }
+}
+puts $out [format "leakage SS standard cells %.3f mW (budget 0.300), macros %.3f mW" \
+  [expr {($leakage - $macro_leakage) * 1e3}] [expr {$macro_leakage * 1e3}]]
+close $out
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/reports/${stage}_${mode}_paths.txt

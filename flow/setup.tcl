@@ -1,0 +1,160 @@
+set platform $::env(PLATFORM_DIR)
+set flow_dir [file normalize [file dirname [info script]]]
+set build_dir $::env(FLOW_BUILD)
+set_thread_count $::env(NUM_CORES)
+
+# LIBRARIES
+proc flavour_tag {flavour} {
+  return [dict get {R RVT L LVT SL SLVT} $flavour]
+}
+
+proc cell_liberty {corner} {
+  set letter [dict get {slow SS fast FF typical TT} $corner]
+  set files {}
+  foreach flavour $::env(VT_FLAVOURS) {
+    set vt [flavour_tag $flavour]
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      lappend files $::platform/lib/NLDM/asap7sc7p5t_[format $group $vt $letter]
+    }
+  }
+  return $files
+}
+
+proc read_libraries {corners} {
+  source $::platform/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    # Cell Liberty first, so that the session works in ps and fF like the SDC.
+    foreach file [cell_liberty $corner] { read_liberty -corner $corner $file }
+    foreach macro $::env(MACROS) { read_liberty -corner $corner $::platform/lib/NLDM/$macro.lib }
+  }
+}
+
+proc read_physical {} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour $::env(VT_FLAVOURS) { read_lef $::platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+  foreach macro $::env(MACROS) { read_lef $::platform/lef/$macro.lef }
+}
+
+proc load_stage {odb {corners ""}} {
+  if {$corners eq ""} { set corners $::env(CORNERS) }
+  read_libraries $corners
+  read_db $odb
+  apply_settings
+}
+
+proc apply_settings {} {
+  source $::platform/setRC.tcl
+  foreach pattern $::env(DONT_USE_CELLS) { set_dont_use [get_lib_cells $pattern] }
+  if {[[ord::get_db_block] getDieArea] ne "" && [llength [[ord::get_db_block] getTrackGrids]]} {
+    set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+  }
+}
+
+# CONSTRAINTS
+proc read_mode {mode} {
+  read_sdc [file join [file dirname $::flow_dir] constraints ppe_$mode.sdc]
+  # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift the registers
+  # behind every gate would go untimed here. The flow's own sessions release the gates' SE pins;
+  # sign-off reads the SDC alone and times those registers itself.
+  if {$mode eq "shift"} {
+    suppress_message STA 1521
+    set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+  }
+}
+
+# DESIGN QUERIES
+# Synthesis writes each module instance's path; cells of a flattened module carry it as a prefix.
+proc load_hierarchy {file} {
+  set ::module_paths {}
+  set handle [open $file]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign [split $line "\t"] path type
+    dict lappend ::module_paths $type $path
+  }
+  close $handle
+}
+
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc in_module {name type} {
+  if {![dict exists $::module_paths $type]} { return 0 }
+  set name [plain_name $name]
+  foreach path [dict get $::module_paths $type] {
+    if {[string first "$path." $name] == 0} { return 1 }
+  }
+  return 0
+}
+
+proc macros_in {master type count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [in_module [$inst getName] $type]} { lappend found $inst }
+  }
+  if {[llength $found] != $count} {
+    error "expected $count $master under $type, found [llength $found]"
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc macro_width {inst} {
+  return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc macro_height {inst} {
+  return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDFH|ASYNC_DFF)} [[$inst getMaster] getName]]
+}
+
+proc signal_iterms {inst direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
+    if {$direction eq "out" && [$iterm isOutputSignal]} { lappend found $iterm }
+    if {$direction eq "in" && [$iterm isInputSignal]} { lappend found $iterm }
+  }
+  return $found
+}
+
+# Flops reached from a net through at most depth gates, forwards or backwards.
+proc flops_near {net direction depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$direction eq "forward" && ![$iterm isInputSignal]} continue
+    if {$direction eq "backward" && ![$iterm isOutputSignal]} continue
+    if {[is_flop $inst]} {
+      if {$direction eq "backward" || [[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      set side [expr {$direction eq "forward" ? "out" : "in"}]
+      foreach next [signal_iterms $inst $side] {
+        lappend found {*}[flops_near [$next getNet] $direction [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Rank A takes ring_in and rank B drives ring_out; both lists are in bit order.
+proc ring_ranks {} {
+  set block [ord::get_db_block]
+  set ranks {}
+  foreach {port direction} {ring_in forward ring_out backward} {
+    set found {}
+    for {set bit 0} {$bit < 528} {incr bit} {
+      set net [[$block findBTerm "$port\[$bit\]"] getNet]
+      foreach inst [flops_near $net $direction 2] {
+        if {$inst ni $found} { lappend found $inst }
+      }
+    }
+    if {[llength $found] != 528} { error "$port reaches [llength $found] flops, expected 528" }
+    lappend ranks $found
+  }
+  return $ranks
+}
