@@ -261,7 +261,7 @@ module ppe_directory_tb;
     @(negedge clk);
   endtask
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   task automatic clear_inputs();
     dir_read = 1'b0;
     dir_write = 1'b0;
