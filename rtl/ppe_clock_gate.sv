@@ -12,7 +12,7 @@ module ppe_clock_gate (
   // Reset opens every gate so that synchronous reset reaches each flop behind it.
   assign open_gate = enable | ~rst_n;
 
-  ICGx1_ASAP7_75t_R cell (
+  ICGx1_ASAP7_75t_R gate (
     .CLK(clk),
     .ENA(open_gate),
     .SE(scan_en),
