@@ -18,12 +18,28 @@
   "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "ppe_tb",
-    "files": ["tb/ppe_tb.sv"],
+    "files": [
+      "tb/ppe_tb_pkg.sv",
+      "tb/ppe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
+      "+test=reset_core +verilator+rand+reset+1 +seed=7",
+      "+test=config",
+      "+test=ecc",
+      "+test=forwarding",
+      "+test=backpressure",
+      "+test=alu +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ppe_model.py",
