@@ -506,9 +506,10 @@ package ppe_tb_pkg;
     return ctl(op, $urandom_range(0, 63), lsb, msb, $urandom_range(0, 3));
   endfunction
 
+  // Any source but the context number, sources 14 and 15 both being zero.
   function automatic int random_source();
     int s = $urandom_range(0, 12);
-    return ($urandom_range(0, 9) == 0) ? ZR : s;
+    return ($urandom_range(0, 9) == 0) ? $urandom_range(14, 15) : s;
   endfunction
 
   // r0 and r1 keep the header halves.
