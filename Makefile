@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 export FLOW_HOME
-export FLOW_BUILD := build/flow
+export FLOW_BUILD ?= build/flow
 include flow/config.mk
 export RTL_FILES ?= $(shell $(PYTHON) scripts/design_files.py design.json)
 
@@ -11,12 +11,12 @@ LOGS = $(FLOW_BUILD)/logs
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 settings = $(foreach name,$(1),'$(name)=$(strip $($(name)))')
 
-SYNTH_SETTINGS = VT_FLAVOURS MACROS DONT_USE_CELLS SYNTH_CLOCK_PERIOD ABC_SCRIPT ADDER_MAP
+SYNTH_SETTINGS = VT_FLAVOURS MACROS DONT_USE_CELLS SYNTH_CLOCK_PERIOD ABC_SCRIPT ADDER_MAP SYNTH_NOABC
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT DIE_WIDTH CORE_MARGIN SYNTH_TO_PLACE_GROWTH MACRO_HALO \
   RING_BAND_HEIGHT RING_BAND_DENSITY
 PLACE_SETTINGS = CORNERS PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC
 
-.PHONY: all synth floorplan gplace place report image ci-flow check-floorplan check-floorplan-fails ci clean-flow
+.PHONY: all synth floorplan gplace place report image ci-flow check-floorplan check-floorplan-fails ci-flow-fails ci-signoff ci clean-flow
 all: place
 
 $(LOGS):
@@ -90,7 +90,17 @@ check-floorplan-fails: gplace
 	done < tests/cases/floorplan_bad.expected
 	@echo "check_floorplan fails on tests/cases/floorplan_bad.settings as expected"
 
-ci: ci-flow check-floorplan check-floorplan-fails
+# The constraint check must fail on an SDC that names a port the design lacks.
+ci-flow-fails: gplace
+	@if CHECK_STAGE=3_1_gplace CHECK_MODE=func CHECK_SDC=tests/cases/sdc_unmatched.sdc $(OPENROAD) flow/checks.tcl \
+	    > $(LOGS)/checks_unmatched.log 2>&1; then echo "checks passed an unmatched constraint"; exit 1; fi
+	@grep -q "FAIL sdc: .*in_payload" $(LOGS)/checks_unmatched.log || { tail -5 $(LOGS)/checks_unmatched.log; exit 1; }
+	@echo "checks fail on tests/cases/sdc_unmatched.sdc as expected"
+
+ci-signoff:
+	signoff run signoff/ppe.toml --only lock,design,bench
+
+ci: ci-signoff ci-flow ci-flow-fails check-floorplan check-floorplan-fails
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

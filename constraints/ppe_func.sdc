@@ -11,13 +11,14 @@ set sdc_dir [file dirname [file normalize [info script]]]
 source $sdc_dir/core_clk.sdc
 source $sdc_dir/fabric_clk.sdc
 
-# The ring alone runs on fabric_clk and no path joins it to the core domain, so the two
-# clocks, which have no fixed phase, are never timed against each other.
-set_clock_groups -asynchronous -group [get_clocks core_clk] -group [get_clocks fabric_clk]
+# The clocks are asynchronous, but no path joins them: the ring alone runs on fabric_clk and
+# each scan chain keeps to one clock. No clock group is set, since it would cut nothing, and a
+# crossing added by mistake then shows up as a timed path.
 
 # TEST CONTROLS
-# Functional mode holds scan shift off and keeps the reset synchronisers in the path.
+# Scan shift is off in functional mode, so every flop takes D and every clock gate its enable.
 set_case_analysis 0 [get_ports scan_en]
+# The reset synchronisers stay in the path outside test mode.
 set_case_analysis 0 [get_ports test_mode]
 
 # PORTS

@@ -11,14 +11,14 @@ set sdc_dir [file dirname [file normalize [info script]]]
 source $sdc_dir/core_clk.sdc
 source $sdc_dir/fabric_clk.sdc
 
-# Scan chains are kept to one clock each, so shift has no path between the clocks either,
-# and the tester runs them without a fixed phase.
-set_clock_groups -asynchronous -group [get_clocks core_clk] -group [get_clocks fabric_clk]
+# The clocks are asynchronous, but no path joins them: the ring alone runs on fabric_clk and
+# each scan chain keeps to one clock. No clock group is set, since it would cut nothing, and a
+# crossing added by mistake then shows up as a timed path.
 
 # TEST CONTROLS
-# Shift selects the scan input of every flop, opens every clock gate and bypasses the
-# reset synchronisers.
+# Shift selects the scan input of every flop and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronisers, so the reset pins act directly.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORTS

@@ -8,8 +8,13 @@ set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
 # CONSTRAINTS
-# A warning while the SDC is read is a constraint that matches nothing, or worse.
-tee -variable sdc_log -quiet [list read_mode $mode]
+# A warning while the SDC is read is a constraint that matches nothing, or worse. CHECK_SDC names
+# another file to read in the mode's place, for the check's own test.
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+  tee -variable sdc_log -quiet [list read_sdc $::env(CHECK_SDC)]
+} else {
+  tee -variable sdc_log -quiet [list read_mode $mode]
+}
 foreach line [split $sdc_log "\n"] {
   if {[regexp {WARNING|ERROR} $line]} { lappend failures "sdc: $line" }
 }
@@ -52,8 +57,11 @@ if {$mode eq "func"} {
       }
     }
   }
+  # Globally placed cells sit off the rows and touch no rail yet, so until legalisation only the
+  # grid's own shapes are checked.
+  set grid_scope [expr {[string match 3_1_* $stage] ? "-floorplanning" : ""}]
   foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} { lappend failures "supply: $net: $message" }
+    if {[catch {check_power_grid -net $net {*}$grid_scope} message]} { lappend failures "supply: $net: $message" }
   }
 }
 

@@ -3,8 +3,9 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export NUM_CORES ?= 6
 
 # LIBRARIES
-# RVT comes first: it gives the flops and clock buffers, and idle leakage at SS is counted against 0.3 mW.
-export VT_FLAVOURS ?= R
+# RVT comes first: it maps the logic and gives the flops and clock buffers, since idle leakage at SS
+# is counted against 0.3 mW. LVT is left to timing repair on the paths that need it.
+export VT_FLAVOURS ?= R L
 export MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 # The macros have typical views only, so the same Liberty stands in at the slow and fast corners.
 export CORNERS ?= slow fast
@@ -18,16 +19,20 @@ export MAX_ROUTING_LAYER = M7
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export SYNTH_CLOCK_PERIOD = 1250
 export ABC_SCRIPT ?= speed
-export ADDER_MAP ?= 1
+# The kit's full-adder map left chains of FAx1 on the ALU paths: placed WNS -1229 ps with it,
+# -1132 ps without, at RVT.
+export ADDER_MAP ?= 0
+export SYNTH_NOABC ?= 0
 
 # FLOORPLAN
 export CORE_UTILIZATION ?= 53
 export CORE_ASPECT = 1.5
-# First outline; leave empty to derive the die from CORE_UTILIZATION.
-export DIE_WIDTH ?= 192
+# The die follows from CORE_UTILIZATION unless DIE_WIDTH (um) fixes it; the first trial used 192.
+export DIE_WIDTH ?=
 export CORE_MARGIN = 2.16
-# Placement growth after synthesis that the utilization estimate allows for (taps, ICG fan-out, port buffers).
-export SYNTH_TO_PLACE_GROWTH = 1.04
+# Cell area after global placement over the synthesized area with scan flops: taps, port buffers and
+# the timing-driven placer's repairs, measured at 1.13 on the trial placement.
+export SYNTH_TO_PLACE_GROWTH = 1.13
 export MACRO_HALO = 2.0
 export RING_BAND_HEIGHT = 30
 # General logic may fill a fifth of the ring band, leaving the rest to ring ranks, repeaters and port buffers.

@@ -63,6 +63,13 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 # Places follow the data flow: headers enter north and leave south, microcode sits north-west
 # beside the sequencer, the directory north-east, and the ring band along the south edge.
 # Coordinates are from the south-west corner of the core.
+proc half {pair name} {
+  foreach inst $pair {
+    if {[string match "*.${name}_half.*" [plain_name [$inst getName]]]} { return $inst }
+  }
+  error "no ${name}_half macro in [lmap inst $pair {$inst getName}]"
+}
+
 # A macro's x is kept on the site grid and its y on the 48 nm M4 track pitch, on which its pins lie.
 proc place_at {inst x y orientation} {
   set x [expr {$::margin + 0.054 * round($x / 0.054)}]
@@ -80,28 +87,26 @@ set egress [macros_in fakeregfile_128x64 ppe_egress 2]
 set bank_width [macro_width [lindex $microcode 0]]
 set bank_height [macro_height [lindex $microcode 0]]
 set top [expr {$core_height - 2.0}]
-foreach inst $microcode index {0 1} {
-  place_at $inst [expr {$index * ($bank_width + 7.0)}] [expr {$top - $bank_height}] MY
+foreach inst $microcode x [list 1.0 [expr {1.0 + $bank_width + 7.0}]] {
+  place_at $inst $x [expr {$top - $bank_height}] MY
 }
 
-# Directory ways north-east in two columns of two, pins west, 6 um channel.
+# Directory ways north-east in two columns of two, pins west, 6 um channel; way 0 and 2 north.
 set way_width [macro_width [lindex $ways 0]]
 set way_height [macro_height [lindex $ways 0]]
-foreach inst $ways index {0 1 2 3} {
-  set column [expr {$index / 2}]
-  set row [expr {$index % 2}]
-  set x [expr {$core_width - (2 - $column) * $way_width - (1 - $column) * 6.0}]
-  place_at $inst $x [expr {$top - ($row + 1) * $way_height}] R0
+set east_column [expr {$core_width - 1.0 - $way_width}]
+set west_column [expr {$east_column - 6.0 - $way_width}]
+foreach inst $ways x [list $west_column $west_column $east_column $east_column] row {1 2 1 2} {
+  place_at $inst $x [expr {$top - $row * $way_height}] R0
 }
 
-# Queue macros face a shared channel: inbound north centre under the in_* pins, egress south centre.
-set queue_width [macro_width [lindex $inbound 0]]
+# Queue macros face a shared 8 um channel, the low half west and mirrored: inbound north under the
+# in_* pins, egress south centre above the out_* pins.
 set queue_height [macro_height [lindex $inbound 0]]
-place_at [lindex $inbound 0] 60.0 [expr {$top - $queue_height}] MY
-place_at [lindex $inbound 1] [expr {90.0 - $queue_width}] [expr {$top - $queue_height}] R0
-set egress_y [expr {32.0 + (70.0 - 32.0 - $queue_height) / 2}]
-place_at [lindex $egress 0] 95.0 $egress_y MY
-place_at [lindex $egress 1] [expr {135.0 - $queue_width}] $egress_y R0
+foreach {pair x_low x_high y} [list $inbound 64.0 80.4 [expr {$top - $queue_height}] $egress 100.0 116.4 34.0] {
+  place_at [half $pair low] $x_low $y MY
+  place_at [half $pair high] $x_high $y R0
+}
 
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -169,8 +174,8 @@ proc place_rank {members left bottom right top side} {
 
 # Rank A sits at x 40 to 60 and rank B at W-60 to W-40, between a VDD and a VSS bump. General
 # logic is held to a fifth of the rest of the band, which keeps it for the ring's repeaters and
-# the port buffers of out_* and the test ports. The blockage leaves the regions out, because the
-# global placer counts a blockage's whole area against any region that it touches.
+# the port buffers of out_* and the test ports. The rank regions stay out of the blockage, since
+# their fixed flops already take a third of them.
 set band [expr {$margin + $::env(RING_BAND_HEIGHT)}]
 set rank_x [list 40.0 [expr {$core_width - 60.0}]]
 set gaps [list 0.0 40.0 60.0 [expr {$core_width - 60.0}] [expr {$core_width - 40.0}] $core_width]

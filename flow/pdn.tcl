@@ -32,32 +32,40 @@ define_pdn_grid -name macros -macro -cells $::env(MACROS) -voltage_domains CORE 
   -orient {R0 MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# No M6 strap runs in the ring band, so that the ring's pins and wires keep their M6 tracks; the band
+# is fed by the M5 and M7 straps that cross it. The obstruction only steers pdngen.
+set band_top [expr {round(($margin + $::env(RING_BAND_HEIGHT)) * $dbu)}]
+set core [$block getCoreArea]
+set keep_out [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+  [$core xMin] [$core yMin] [$core xMax] $band_top]
 pdngen
+odb::dbObstruction_destroy $keep_out
 
 # BUMPS
 # Bumps lie on a 50 um grid from 25 um in at the south-west corner, VDD and VSS in a
 # checkerboard. Each feeds the M9 straps of its net under its 16 um pad, at the pad's centre.
 set pad_half 8.0
 set sources {VDD {} VSS {}}
-set dbu [$block getDbUnitsPerMicron]
 for {set column 0} {25.0 + 50 * $column < $die_width} {incr column} {
   for {set row 0} {25.0 + 50 * $row < $die_height} {incr row} {
     set x [expr {25.0 + 50 * $column}]
     set y [expr {25.0 + 50 * $row}]
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set found 0
     foreach swire [[$block findNet $net] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
         set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         if {abs($centre - $x) > $pad_half || $y < [$box yMin] / double($dbu) || $y > [$box yMax] / double($dbu)} continue
         dict lappend sources $net [list M9 [format %.3f $centre] [format %.3f $y]]
+        incr found
       }
     }
+    if {$found < 2} { error "$net bump at $x $y lands on $found M9 straps, two are needed" }
   }
 }
 set handle [open $build_dir/power_sources.toml w]
 foreach net {VDD VSS} {
-  if {![llength [dict get $sources $net]]} { error "no M9 strap of $net under any bump" }
   set points [join [lmap point [dict get $sources $net] {format {["%s", %s, %s]} {*}$point}] ", "]
   puts $handle "sources.$net = \[$points\]"
 }

@@ -32,10 +32,6 @@ proc edge_row {names edge layer x0 pitch} {
   return $x
 }
 
-proc centred_row {names edge layer centre pitch} {
-  return [edge_row $names $edge $layer [expr {$centre - $pitch * ([llength $names] - 1) / 2.0}] $pitch]
-}
-
 # West or east column on M4 and M6 together, each at two-track spacing, from y0 upwards.
 proc ring_column {names edge y0 y1} {
   set x [expr {$edge eq "west" ? $::pin_depth / 2 : $::die_width - $::pin_depth / 2}]
@@ -58,18 +54,17 @@ proc ring_column {names edge y0 y1} {
 }
 
 # NORTH
-# Inbound pins stand over the inbound queue macros at x 60 to 90 of the core.
-set north_centre [expr {$margin + 75.0}]
-centred_row [concat in_valid in_ready [bus_bits {in_header[*]}]] north M5 $north_centre 0.192
-centred_row {core_clk core_rst_n} north M5 [expr {$die_width / 2}] 0.96
+# Inbound pins stand over the inbound queue macros, x 64 to 89 of the core, with the core clock
+# and reset beside them.
+set in_end [edge_row [concat in_valid in_ready [bus_bits {in_header[*]}]] north M5 [expr {$margin + 64.0}] 0.192]
+edge_row {core_clk core_rst_n} north M5 [expr {$in_end + 0.768}] 0.96
 
 # SOUTH
-# Outbound pins stand under the egress macros at x 95 to 135; the test ports take the west part.
-set south_centre [expr {$margin + 115.0}]
-centred_row [concat out_valid out_ready [bus_bits {out_header[*]}]] south M5 $south_centre 0.192
-centred_row {fabric_clk fabric_rst_n} south M5 [expr {$die_width / 2}] 0.96
-edge_row [concat test_mode scan_en [bus_bits {scan_in[*]}] [bus_bits {scan_out[*]}]] south M5 \
-  [expr {$margin + 6.0}] 0.48
+# Outbound pins stand under the egress macros, x 100 to 125, with the fabric clock, its reset and
+# the test controls beside them; the scan chains take x 2 to 8.
+edge_row [concat out_valid out_ready [bus_bits {out_header[*]}]] south M5 [expr {$margin + 100.0}] 0.192
+edge_row {test_mode scan_en fabric_rst_n fabric_clk} south M5 [expr {$margin + 96.0}] 0.96
+edge_row [concat [bus_bits {scan_in[*]}] [bus_bits {scan_out[*]}]] south M5 [expr {$margin + 2.0}] 0.192
 
 # WEST AND EAST
 # The ring segment enters west and leaves east inside the ring band.

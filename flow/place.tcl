@@ -15,6 +15,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 detailed_placement
 optimize_mirroring
+
+# SETUP REPAIR
+# Sizing, buffering and swaps to the other flavours on failing paths, ahead of the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

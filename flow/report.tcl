@@ -28,6 +28,7 @@ foreach clock {core_clk fabric_clk} {
 }
 
 # SIZE
+set flavours {R 0 L 0 SL 0}
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
@@ -38,13 +39,17 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
-    if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { incr cells }
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      incr cells
+      if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} { dict incr flavours $flavour }
+    }
   }
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set die [$block getDieArea]
-puts $out [format "instances %d standard cells, fill and taps aside" $cells]
+puts $out [format "instances %d standard cells, fill and taps aside (RVT %d, LVT %d, SLVT %d = %.1f %%)" $cells \
+  [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / $cells}]]
 puts $out [format "utilization %.1f %% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 puts $out [format "die %.2f x %.2f um" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]

@@ -53,7 +53,10 @@ proc apply_settings {} {
 }
 
 # CONSTRAINTS
-proc read_mode {mode} {
+# After the clock tree the SDC is read again with clock_tree_built set, so that the port delays
+# count from the registers' mean clock arrival.
+proc read_mode {mode {tree_built 0}} {
+  set ::clock_tree_built $tree_built
   read_sdc [file join [file dirname $::flow_dir] constraints ppe_$mode.sdc]
   # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift the registers
   # behind every gate would go untimed here. The flow's own sessions release the gates' SE pins;

@@ -6,13 +6,11 @@ set vt [dict get {R RVT L LVT SL SLVT} [lindex $::env(VT_FLAVOURS) 0]]
 set tag [lindex $::env(VT_FLAVOURS) 0]
 
 # LIBRARIES
+# Mapping uses the first flavour alone; the others are left to timing repair after placement.
 set cell_libs {}
-foreach flavour $::env(VT_FLAVOURS) {
-  set v [dict get {R RVT L LVT SL SLVT} $flavour]
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-    lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $v]
-  }
+foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+               SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+  lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
 }
 set macro_libs {}
 foreach macro $::env(MACROS) { lappend macro_libs $platform/lib/NLDM/$macro.lib }
@@ -41,9 +39,10 @@ close $map
 
 # GENERIC SYNTHESIS
 # Carry chains map to a Kogge-Stone lookahead, which the 64-bit ALU adds need at 1250 ps.
-set lookahead [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -top $::env(DESIGN_NAME) -flatten -run :fine {*}$lookahead
-synth -top $::env(DESIGN_NAME) -run fine: {*}$lookahead
+set generic [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+if {$::env(SYNTH_NOABC)} { lappend generic -noabc }
+synth -top $::env(DESIGN_NAME) -flatten -run :fine {*}$generic
+synth -top $::env(DESIGN_NAME) -run fine: {*}$generic
 chformal -remove
 delete t:\$print
 opt -purge

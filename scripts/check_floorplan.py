@@ -170,7 +170,8 @@ def check_pins(block, dbu, core, settings):
         (r"^core_(clk|rst_n)$", "north", {"M5", "M7"}, (width / 3, 2 * width / 3)),
         (r"^out_", "south", {"M5", "M7"}, None),
         (r"^fabric_(clk|rst_n)$", "south", {"M5", "M7"}, (width / 3, 2 * width / 3)),
-        (r"^(scan_|test_mode)", "south", {"M5", "M7"}, (0, width / 3)),
+        (r"^scan_(in|out)", "south", {"M5", "M7"}, (0, width / 3)),
+        (r"^(scan_en|test_mode)$", "south", {"M5", "M7"}, (width / 3, 2 * width / 3)),
         (r"^ring_in", "west", {"M4", "M6"}, band),
         (r"^ring_out", "east", {"M4", "M6"}, band),
     ]
