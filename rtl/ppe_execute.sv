@@ -168,8 +168,21 @@ module ppe_execute
   assign dir_write_data = result1[ENTRY_DATA_BITS-1:0];
 
   // CHECKS
+  // Checks start after the first reset, because the state before it is undefined.
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && dir_result_valid) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking && dir_result_valid) begin
       assert (dir_result_status[63:9] == '0);
     end
   end
