@@ -135,7 +135,7 @@ module ppe
   logic [7:0]   dir_write_set;
   logic [1:0]   dir_write_way;
   logic [56:0]  dir_write_data;
-  logic [2:0]   pending_count;
+  logic [ppe_pkg::PENDING_COUNT_BITS-1:0] pending_count;
   logic [1:0]   code_sram_enable;
 
   ppe_execute execute (
@@ -227,6 +227,20 @@ module ppe
   );
 
   // CHECKS
+  // Checks start after the first reset, because the state before it is undefined. The flag feeds
+  // only assertions, so synthesis drops it with them.
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // A header written into the empty inbound queue counts as activity, since its
   // macro write belongs to that transfer.
   logic engine_idle;
@@ -238,7 +252,7 @@ module ppe
                          | (|egress_sram_enable);
 
   always_ff @(posedge core_clk) begin
-    if (core_rst_sync_n) begin
+    if (core_rst_sync_n && checking) begin
       assert (!(engine_idle && any_sram_enable));
       assert (!(dispatch_push && push_valid));
     end

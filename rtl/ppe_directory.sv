@@ -24,7 +24,7 @@ module ppe_directory (
   output logic        raw_read_valid,
   output logic [63:0] raw_read_data,
 
-  output logic [2:0]  pending_count,
+  output logic [ppe_pkg::PENDING_COUNT_BITS-1:0] pending_count,
   output logic        pending_empty,
   output logic        sweep_done,
   output logic [3:0]  sram_enable
@@ -176,7 +176,7 @@ module ppe_directory (
     .count(pending_count)
   );
 
-  assign pending_empty = (pending_count == 3'd0);
+  assign pending_empty = (pending_count == '0);
 
   // S3 REGISTERS
   ppe_clock_gate lookup_gate (
@@ -341,8 +341,22 @@ module ppe_directory (
   end
 
   // CHECKS
+  // Checks start after the first reset, because the state before it is undefined. The flag feeds
+  // only assertions, so synthesis drops it with them.
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(dir_read && (sweep_write || raw_access)));
       assert (!(raw_access && sweep_write));
       assert (!(raw_write && raw_read));

@@ -162,8 +162,22 @@ module ppe_egress
   assign out_valid = out_full & rst_n;
 
   // CHECKS
+  // Checks start after the first reset, because the state before it is undefined. The flag feeds
+  // only assertions, so synthesis drops it with them.
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(push && egress_free == 8'd0));
     end
   end

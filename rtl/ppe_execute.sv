@@ -32,7 +32,7 @@ module ppe_execute
   output logic [7:0]                   dir_write_set,
   output logic [1:0]                   dir_write_way,
   output logic [ENTRY_DATA_BITS-1:0]   dir_write_data,
-  input  logic [2:0]                   pending_count
+  input  logic [PENDING_COUNT_BITS-1:0] pending_count
 );
 
   // STAGE CLOCKS

@@ -17,18 +17,20 @@ module ppe_pending_buffer (
   output logic [3:0][63:0] forward_entry,
   output logic [3:0]       forward_valid,
   output logic [3:0]       forward_hit,
-  output logic [2:0]       count
+  output logic [ppe_pkg::PENDING_COUNT_BITS-1:0] count
 );
 
   localparam int ENTRIES = ppe_pkg::PENDING_ENTRIES;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = ppe_pkg::PENDING_COUNT_BITS;
   localparam int WAYS = ppe_pkg::WAYS;
 
   logic [ENTRIES-1:0]       valid;
   logic [ENTRIES-1:0][7:0]  entry_set;
   logic [ENTRIES-1:0][1:0]  entry_way;
   logic [ENTRIES-1:0][63:0] entry_data;
-  logic [1:0]               head;                  // oldest entry
-  logic [1:0]               tail;                  // next free entry
+  logic [INDEX_BITS-1:0]    head;                  // oldest entry
+  logic [INDEX_BITS-1:0]    tail;                  // next free entry
 
   logic [ENTRIES-1:0]       draining;
   logic [ENTRIES-1:0]       merging;
@@ -41,7 +43,7 @@ module ppe_pending_buffer (
   // An entry that drains in this cycle takes no merge, so the array write and the new data stay apart.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      draining[e] = drain & (head == 2'(e));
+      draining[e] = drain & (head == INDEX_BITS'(e));
       merging[e] = write & valid[e] & (entry_set[e] == write_set) & (entry_way[e] == write_way) & ~draining[e];
     end
   end
@@ -51,7 +53,7 @@ module ppe_pending_buffer (
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      load[e] = merging[e] | (insert & (tail == 2'(e)));
+      load[e] = merging[e] | (insert & (tail == INDEX_BITS'(e)));
     end
   end
 
@@ -89,9 +91,9 @@ module ppe_pending_buffer (
       count <= '0;
     end else begin
       valid <= (valid & ~draining) | (load & {ENTRIES{insert}});
-      head <= head + 2'(drain);
-      tail <= tail + 2'(insert);
-      count <= count + 3'(insert) - 3'(drain);
+      head <= head + INDEX_BITS'(drain);
+      tail <= tail + INDEX_BITS'(insert);
+      count <= count + COUNT_BITS'(insert) - COUNT_BITS'(drain);
     end
   end
 
@@ -128,9 +130,23 @@ module ppe_pending_buffer (
   end
 
   // CHECKS
+  // Checks start after the first reset, because the state before it is undefined. The flag feeds
+  // only assertions, so synthesis drops it with them.
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(write && count == 3'(ENTRIES)));
+    if (rst_n && checking) begin
+      assert (!(write && count == COUNT_BITS'(ENTRIES)));
     end
   end
 

@@ -18,7 +18,7 @@ module ppe_sequencer
   output logic [1:0]                   sram_enable,
 
   input  logic [7:0]                   egress_free,
-  input  logic [2:0]                   pending_count,
+  input  logic [PENDING_COUNT_BITS-1:0] pending_count,
 
   output logic                         operand_clk,      // S2 stage clock for the ALU operand registers
   output logic [CONTEXTS-1:0]          read_context,
