@@ -4,7 +4,7 @@ Planet-PPE design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through
 it. Each row is a fault that was shown with a failing case, with its fix in the plan and the run that covers
 it. Rows O, L and B come from the first review (ordinary operation, limits and mode changes, budgets). Rows
-R1 to R4 come from a second review of the fixed plan. Bench runs are named by their plusargs, and the other
+R1 to R4 come from a second review of the fixed plan, and R5 from the first bench runs. Bench runs are named by their plusargs, and the other
 runs are the sign-off command, the project's own scripts and the Murphi models.
 
 .. list-table::
@@ -139,3 +139,12 @@ runs are the sign-off command, the project's own scripts and the Murphi models.
      - The barrier first waits for no instruction in S1 to S4 and no outstanding read, and only then for an
        empty pending buffer and the end of the sweep.
      - ``test=config`` (raw entry read straight after a handler's write), directory pipeline model in Murphi
+   * - R5
+     - The full-load workload measured 8.20 cycles per message against the stated 8.0, because the issue rule
+       that keeps room in a four-entry pending buffer counts every instruction in S1 and every write in S2
+       to S4 and credits no drain.
+     - high
+     - The pending buffer grows to eight entries with the same rule, so an issue waits only when four
+       entries are already waiting. This changes the plan's buffer size, so it is listed here with the
+       other architecture changes.
+     - ``test=workload`` (``FIGURE message_cycles`` 8.000), directory pipeline model in Murphi
