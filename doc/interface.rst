@@ -292,7 +292,8 @@ Egress queue full                                       no header is lost. The s
 Inbound queue full                                      ``in_ready`` is low and nothing is accepted
 ======================================================  ==========================================================
 
-The inbound and outbound queues hold 128 headers each. Because the engine can stop accepting headers while
+The inbound and outbound queues hold 128 headers each, and the output register and its skid hold two more
+outbound headers, so up to 130 can wait for ``out_ready``. Because the engine can stop accepting headers while
 its outbound queue is full, a circular wait between two engines is possible unless one side breaks it. The
 receiver of ``out_header`` must keep accepting headers while its own sends to this engine are blocked, and
 needs buffering sized for that. The model-checking note gives the case that deadlocks without this rule.
