@@ -16,7 +16,7 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT DIE_WIDTH CORE_MARGIN SYNTH_TO
   RING_BAND_HEIGHT RING_BAND_DENSITY
 PLACE_SETTINGS = CORNERS PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC
 
-.PHONY: all synth floorplan gplace place report image ci-flow check-floorplan check-floorplan-fails ci-flow-fails ci-signoff ci clean-flow
+.PHONY: all synth floorplan gplace place report image ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci-signoff ci clean-flow
 all: place
 
 $(LOGS):
@@ -79,6 +79,13 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/3_1_gplace.
 
 check-floorplan: gplace
 	$(CHECK_FLOORPLAN)
+
+# After legalisation the cells are held to the halos too, and every cell to the supply rails.
+check-placed: place
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/3_place.odb --hierarchy $(FLOW_BUILD)/1_synth.hier.tsv --legal
+	CHECK_STAGE=3_place CHECK_MODE=func $(OPENROAD) flow/checks.tcl > $(LOGS)/3_place_checks_func.log 2>&1 \
+	  || { grep -E "^(FAIL|checks)" $(LOGS)/3_place_checks_func.log; exit 1; }
+	@grep "^checks" $(LOGS)/3_place_checks_func.log
 
 # The check must fail on the bad settings of tests/cases, naming each fault listed there.
 check-floorplan-fails: gplace

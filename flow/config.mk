@@ -4,8 +4,9 @@ export NUM_CORES ?= 6
 
 # LIBRARIES
 # RVT comes first: it maps the logic and gives the flops and clock buffers, since idle leakage at SS
-# is counted against 0.3 mW. LVT is left to timing repair on the paths that need it.
-export VT_FLAVOURS ?= R L
+# is counted against 0.3 mW. LVT and SLVT are left to timing repair on the paths that need them:
+# with RVT and LVT alone placement ended at -187 ps, with SLVT too at -14 ps, 4.5 % SLVT, 0.23 mW.
+export VT_FLAVOURS ?= R L SL
 export MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 # The macros have typical views only, so the same Liberty stands in at the slow and fast corners.
 export CORNERS ?= slow fast
@@ -22,7 +23,9 @@ export ABC_SCRIPT ?= speed
 # The kit's full-adder map left chains of FAx1 on the ALU paths: placed WNS -1229 ps with it,
 # -1132 ps without, at RVT.
 export ADDER_MAP ?= 0
-export SYNTH_NOABC ?= 0
+# Skipping Yosys's generic ABC pass leaves the structure to the final mapping. It gave the best
+# placed timing of the trials (-14 ps, against -21 ps and 8 % more cells with the ABC area script).
+export SYNTH_NOABC ?= 1
 
 # FLOORPLAN
 export CORE_UTILIZATION ?= 53

@@ -230,7 +230,7 @@ def flop_clock(inst):
     return None
 
 
-def scan_successors(net, depth=4):
+def scan_successors(net, depth=32):
     """SI pins and output ports reached from a net through buffers and inverters."""
     found = []
     for iterm in net.getITerms():
