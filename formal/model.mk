@@ -24,6 +24,8 @@ model:
 		$(PIPELINE_STRESS) || status=1; \
 	$(MODEL_RUN) pipeline_stress_without_issue_rule $(PIPELINE_MODEL) pass \
 		$(PIPELINE_STRESS) ISSUE_RULE=false CONFIG_PACKETS=false || status=1; \
+	$(MODEL_RUN) pipeline_stress_eight_entries $(PIPELINE_MODEL) pass \
+		$(PIPELINE_STRESS) PENDING_DEPTH=8 HOLD_LIMIT=0 CONFIG_PACKETS=false || status=1; \
 	$(MODEL_RUN) pipeline_drain_not_forwarded $(PIPELINE_MODEL) "fail:read missed the latest directory write" \
 		FORWARD_DRAINING=false || status=1; \
 	$(MODEL_RUN) pipeline_compare_in_s4 $(PIPELINE_MODEL) "fail:read missed the latest directory write" \

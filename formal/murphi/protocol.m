@@ -54,7 +54,7 @@ var
   enabled: boolean;
   handler_busy: boolean;
   invalidations: array[Node] of boolean;  -- Inv headers the running handler still has to push
-  reply: Message;                         -- its last header, undefined once pushed
+  reply: Message;                         -- its reply header, undefined once pushed
   entry: Entry;
   memory: array[Line] of Value;
   control_sent: boolean;
