@@ -135,7 +135,6 @@ module ppe
   logic [7:0]   dir_write_set;
   logic [1:0]   dir_write_way;
   logic [56:0]  dir_write_data;
-  logic [ppe_pkg::PENDING_COUNT_BITS-1:0] pending_count;
   logic [1:0]   code_sram_enable;
 
   ppe_execute execute (
@@ -164,8 +163,7 @@ module ppe
     .dir_write(dir_write),
     .dir_write_set(dir_write_set),
     .dir_write_way(dir_write_way),
-    .dir_write_data(dir_write_data),
-    .pending_count(pending_count)
+    .dir_write_data(dir_write_data)
   );
 
   // DIRECTORY
@@ -192,7 +190,6 @@ module ppe
     .raw_data(raw_data),
     .raw_read_valid(raw_read_valid),
     .raw_read_data(raw_read_data),
-    .pending_count(pending_count),
     .pending_empty(pending_empty),
     .sweep_done(sweep_done),
     .sram_enable(directory_sram_enable)

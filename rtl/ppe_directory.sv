@@ -24,7 +24,6 @@ module ppe_directory (
   output logic        raw_read_valid,
   output logic [63:0] raw_read_data,
 
-  output logic [ppe_pkg::PENDING_COUNT_BITS-1:0] pending_count,
   output logic        pending_empty,
   output logic        sweep_done,
   output logic [3:0]  sram_enable
@@ -154,6 +153,8 @@ module ppe_directory (
     .data(dir_write_data),
     .codeword(write_entry)
   );
+
+  logic [ppe_pkg::PENDING_COUNT_BITS-1:0] pending_count;
 
   ppe_pending_buffer pending (
     .clk(unit_clock),

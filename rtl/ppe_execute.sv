@@ -31,8 +31,7 @@ module ppe_execute
   output logic                         dir_write,
   output logic [7:0]                   dir_write_set,
   output logic [1:0]                   dir_write_way,
-  output logic [ENTRY_DATA_BITS-1:0]   dir_write_data,
-  input  logic [PENDING_COUNT_BITS-1:0] pending_count
+  output logic [ENTRY_DATA_BITS-1:0]   dir_write_data
 );
 
   // STAGE CLOCKS
@@ -82,7 +81,6 @@ module ppe_execute
     .code_data(code_data),
     .sram_enable(sram_enable),
     .egress_free(egress_free),
-    .pending_count(pending_count),
     .operand_clk(operand_clk),
     .read_context(read_context),
     .source_a(source_a),

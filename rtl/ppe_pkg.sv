@@ -114,8 +114,8 @@ package ppe_pkg;
   localparam int WAYS = 4;
   localparam int ENTRY_BITS = 64;
   localparam int ENTRY_DATA_BITS = 57;
-  localparam int PENDING_ENTRIES = 8;
-  localparam int PENDING_COUNT_BITS = 4;
+  localparam int PENDING_ENTRIES = 4;
+  localparam int PENDING_COUNT_BITS = 3;
   localparam int E_STATE_LSB = 28;                 // [31:28], 0 is invalid
   localparam int E_SHARERS_LSB = 32;               // [55:32]
   localparam int E_CHECK_LSB = 57;                 // [63:57]

@@ -18,7 +18,6 @@ module ppe_sequencer
   output logic [1:0]                   sram_enable,
 
   input  logic [7:0]                   egress_free,
-  input  logic [PENDING_COUNT_BITS-1:0] pending_count,
 
   output logic                         operand_clk,      // S2 stage clock for the ALU operand registers
   output logic [CONTEXTS-1:0]          read_context,
@@ -135,19 +134,17 @@ module ppe_sequencer
   end
 
   // S0 ISSUE LIMITS
-  // Every instruction in S1 to S4 may still push, and the one in S1 may still write the directory,
-  // so both are counted before the microinstruction is known. No SRAM output reaches S0.
+  // Every instruction in S1 to S4 may still push, so each is counted before the microinstruction is
+  // known. No SRAM output reaches S0. The pending-write buffer needs no limit here: a writing
+  // instruction sends no set index in its S2 cycle, which lets the buffer drain an entry, so it never
+  // holds more than three entries.
   logic [2:0] stages_busy;
-  logic [1:0] writes_ahead;
-  logic [3:0] pending_total;
   logic       room;
   logic       s2_dir_write;
   logic       s3_dir_write;
 
   assign stages_busy = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'(s4_valid);
-  assign writes_ahead = 2'(s2_valid & s2_dir_write) + 2'(s3_valid & s3_dir_write) + 2'(dir_write);
-  assign pending_total = 4'(pending_count) + 4'(writes_ahead) + 4'(s1_valid);
-  assign room = (egress_free > 8'(stages_busy)) & (pending_total < 4'(PENDING_ENTRIES));
+  assign room = egress_free > 8'(stages_busy);
 
   // S0 ROUND-ROBIN SELECT
   // A context wins when it is ready and no ready context lies between the last winner and it.
