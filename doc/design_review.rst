@@ -144,7 +144,7 @@ runs are the sign-off command, the project's own scripts and the Murphi models.
        that keeps room in a four-entry pending buffer counts every instruction in S1 and every write in S2
        to S4 and credits no drain.
      - high
-     - The pending buffer grows to eight entries with the same rule, so an issue waits only when four
-       entries are already waiting. This changes the plan's buffer size, so it is listed here with the
-       other architecture changes.
+     - The issue rule is removed. A writing instruction sends no set index in its S2 cycle, which lets the
+       buffer drain, so the four entries of the plan are never all used (at most three, shown by the
+       directory pipeline model and held by an assertion in every bench run).
      - ``test=workload`` (``FIGURE message_cycles`` 8.000), directory pipeline model in Murphi
