@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/ppe.v"
+synth = "build/flow/1_synth.v"
 odb = "build/flow/final/ppe.odb"
 gds = "build/flow/final/ppe.gds"
 
@@ -48,3 +48,35 @@ scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers so the pins act directly in scan shift"
+
+# PORT BUDGETS OF THE PROJECT'S OWN
+# Scan ports carry no functional data, so in func mode they get a nominal budget only.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
