@@ -235,6 +235,8 @@ module ppe_tb;
   bit core_judging = 1'b0;                         // the first reset has acted
   int core_resets = 0;
   int first_edge_transfers = 0;                    // transfers at the 5th edge after a release
+  int direct_resets = 0;                           // core resets in test mode
+  int direct_first_transfers = 0;                  // transfers at the 1st edge after a test-mode release
   bit in_taken = 1'b0;
   bit previous_valid = 1'b0;
   bit previous_in_valid;
@@ -268,6 +270,10 @@ module ppe_tb;
 
     // in reset from the 2nd edge after the fall to the 4th after the rise, seen one edge later
     reset_window = core_fall_edges >= 3 && (!pin || core_rise_edges <= 4);
+
+    // In test mode the pin masks the ports at once and the domain leaves reset with it.
+    if (test_mode)
+      reset_window = !pin;
     if (reset_window)
       core_judging = 1'b1;
 
@@ -280,11 +286,17 @@ module ppe_tb;
       end else begin
         if (in_ready === 1'bx || out_valid === 1'bx)
           fail("in_ready or out_valid is unknown");
-        if (pin && core_rise_edges == 5) begin
+        if (pin && core_rise_edges == 5 && !test_mode) begin
           if (in_ready !== 1'b1)
             fail("in_ready is not high at the 4th edge after core_rst_n rose");
           else if (in_valid)
             first_edge_transfers++;
+        end
+        if (pin && core_rise_edges == 1 && test_mode) begin
+          if (in_ready !== 1'b1)
+            fail("in_ready is not high at the 1st edge after core_rst_n rose in test mode");
+          else if (in_valid)
+            direct_first_transfers++;
         end
         if (previous_valid) begin
           if (previous_out_valid && !previous_out_ready) begin
@@ -310,8 +322,11 @@ module ppe_tb;
         if (out_valid && !out_ready)
           stalled_cycles++;
       end
-      if (core_fall_edges == 3 && !pin)
+      if (core_fall_edges == (test_mode ? 1 : 3) && !pin) begin
         core_reset_acted();
+        if (test_mode)
+          direct_resets++;
+      end
     end
 
     previous_valid = core_judging && !reset_window;
@@ -361,6 +376,7 @@ module ppe_tb;
   bit rank_b_known = 1'b0;
   int ring_checks = 0;
   int sideband_reset_checks = 0;
+  int direct_sideband_checks = 0;                  // zero sideband seen at the 2nd edge of a test-mode reset
 
   always @(posedge fabric_clk) begin
     bit pin;
@@ -395,10 +411,16 @@ module ppe_tb;
                        sampled_out[527:512], rank_b[527:512], fabric_fall_edges, fabric_rise_edges));
       if (rank_b[527:512] == 0 && rank_a_known && fabric_fall_edges >= 3 && fabric_rise_edges <= 6)
         sideband_reset_checks++;
+      if (test_mode && !pin && fabric_fall_edges == 2)
+        direct_sideband_checks++;
     end
 
     // sidebands take zero at every edge from the 3rd after the fall to the 4th after the rise
     zero = fabric_fall_edges >= 3 && (!pin || fabric_rise_edges <= 4);
+
+    // in test mode at every edge at which the pin is low
+    if (test_mode)
+      zero = !pin;
     rank_b = rank_a;
     rank_a = sampled_in;
     if (zero) begin
@@ -724,7 +746,7 @@ module ppe_tb;
 
   task automatic run_idle();
     int start;
-    time_limit_ns = 30000.0;
+    time_limit_ns = 40000.0;
     bring_up();
     configure();
     repeat (16)
@@ -755,7 +777,64 @@ module ppe_tb;
       send(message(M_WHO, 2, 32 + c, pool_tag(0), transaction++, random_bits()));
     end
     drain(400);
-    minimum_headers = 24 + CONTEXTS;
+    write_then_regrant();
+    alone_after_idle();
+    minimum_headers = 100;
+  endtask
+
+  // A handler whose last instruction writes the directory, with its context granted at once to a waiting
+  // message of another set, because the other contexts are busy. The write must land in the first set.
+  task automatic write_then_regrant();
+    for (int k = 0; k < 6; k++) begin
+      int first_set = 64 + 2 * k;
+      int second_set = 160 + 2 * k;
+      if (k % 2 == 1)
+        for (int w = 0; w < 4; w++)
+          send_entry_write(first_set, w, entry(pool_tag(w), 4'h1, 24'h000010 << w));
+      drain(400);
+      cycles(20);
+      model.context_hints.push_back(0);
+      send(message(M_COUNT, 1, first_set, pool_tag(k % 3), transaction++, random_bits()));
+      for (int c = 1; c < CONTEXTS; c++) begin
+        model.context_hints.push_back(c);
+        send(message(M_WHO, 2, 200 + c, pool_tag(0), transaction++, random_bits()));
+      end
+      model.context_hints.push_back(0);
+      if (k < 3)
+        send(message(M_WHO, 3, second_set, pool_tag(0), transaction++, random_bits()));
+      else
+        send(message(M_COUNT, 3, second_set, pool_tag(1), transaction++, random_bits()));
+      drain(400);
+      for (int w = 0; w < 4; w++) begin
+        send_entry_read(first_set, w);
+        send_entry_read(second_set, w);
+      end
+      drain(400);
+    end
+  endtask
+
+  // One directory read, one directory write and one raw access, each into an idle engine whose
+  // pending-write buffer has long been empty.
+  task automatic alone_after_idle();
+    send_entry_write(90, 1, entry(pool_tag(4), 4'h2));
+    send_code(A_STORE, store_instruction());
+    send_dispatch(M_STORE, A_STORE);
+    drain(400);
+    cycles(1000);
+    probe(90, pool_tag(4));
+    drain(200);
+    cycles(1000);
+    send(message(M_STORE, 4, 91, pool_tag(5), transaction++, random_bits()));
+    drain(200);
+    cycles(1000);
+    send_entry_read(91, 2);
+    drain(200);
+    cycles(1000);
+    send_entry_write(92, 3, random_bits());
+    drain(200);
+    cycles(1000);
+    send_entry_read(92, 3);
+    drain(200);
   endtask
 
   // Reset in mid-traffic. Either ordinary messages or a raw entry write are queued ahead of the first
@@ -841,8 +920,42 @@ module ppe_tb;
     drain();
   endtask
 
+  // Core reset in test mode, in mid-traffic. The pin masks the ports at once, and a header offered during
+  // the pulse goes at the first edge after the release.
+  task automatic core_reset_direct(int length, int ready_percent, int interval);
+    int resets = direct_resets;
+    int transfers = direct_first_transfers;
+    test_mode = 1'b1;
+    feed_mode = FEED_HOME;
+    out_ready_percent = ready_percent;
+    offer_interval = interval;
+    feeding = 1'b1;
+    cycles($urandom_range(200, 400));
+    pulse_core_reset(length, core_period * (0.3 + 0.4 * real'($urandom_range(0, 100)) / 100.0));
+    @(posedge core_clk);
+    feeding = 1'b0;
+
+    // The synchronisers were reset with the pin, so test mode stays on until they have released.
+    cycles(8);
+    test_mode = 1'b0;
+    offer_interval = 1;
+    if (direct_resets != resets + 1)
+      fail("core reset in test mode did not act at the first edge");
+    if (direct_first_transfers != transfers + 1)
+      fail("no transfer at the first core edge after a test-mode reset ended");
+    send_dispatch(M_READ_SHARED, A_SHARED);
+    send_dispatch(M_READ_EXCLUSIVE, A_EXCLUSIVE);
+    send_dispatch(M_WRITEBACK, A_WRITEBACK);
+    send_control(1'b1);
+    feeding = 1'b1;
+    cycles(200);
+    feeding = 1'b0;
+    out_ready_percent = 100;
+    drain();
+  endtask
+
   task automatic run_reset_core();
-    time_limit_ns = 40000.0;
+    time_limit_ns = 45000.0;
     bring_up();
     configure();
     drain();
@@ -851,6 +964,8 @@ module ppe_tb;
     core_reset_in_traffic(8, 1'b0);
     for (int delay = 0; delay < 24; delay++)
       core_reset_during_message(delay, 8, (delay % 3 == 0) ? 0 : 100);
+    core_reset_direct(8, 100, 16);
+    core_reset_direct(11, 70, 1);
     minimum_headers = 300;
   endtask
 
@@ -872,6 +987,19 @@ module ppe_tb;
       if (sideband_reset_checks == checks_before)
         fail("no zero sideband was checked after a fabric reset");
     end
+
+    // test mode: the ranks take zero at the first edge with the pin low
+    test_mode = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      cycles($urandom_range(40, 120));
+      checks_before = direct_sideband_checks;
+      pulse_fabric_reset(8 + k % 3, 0.2 + 0.1 * real'(k));
+      repeat (8)
+        @(posedge fabric_clk);
+      if (direct_sideband_checks == checks_before)
+        fail("no zero sideband was checked at the 2nd edge of a test-mode fabric reset");
+    end
+    test_mode = 1'b0;
     feeding = 1'b0;
     out_ready_percent = 100;
     drain();
@@ -1048,7 +1176,36 @@ module ppe_tb;
     feeding = 1'b0;
     out_ready_percent = 100;
     drain();
-    minimum_headers = 600;
+
+    // a raw write to one way leaves the other three ways of its set
+    for (int k = 0; k < 8; k++) begin
+      set = $urandom_range(0, 255);
+      for (int w = 0; w < 4; w++)
+        send_entry_write(set, w, random_bits());
+      send_entry_write(set, k % 4, random_bits());
+      for (int w = 0; w < 4; w++)
+        send_entry_read(set, w);
+    end
+    drain();
+
+    // every dispatch entry with its own start address, every fifth one invalid
+    for (int t = 0; t < 64; t++)
+      send_code(A_TABLE_MARKERS + t, marker(1024 + t, fin()));
+    for (int t = 0; t < 64; t++)
+      send_dispatch(t, A_TABLE_MARKERS + t, t % 5 != 3);
+    for (int t = 0; t < 63; t++)
+      send(random_message(t));
+    drain();
+
+    // rewritten entries take their new values and the others keep theirs
+    send_dispatch(30, A_TABLE_MARKERS + 5);
+    send_dispatch(46, A_TABLE_MARKERS + 17, 1'b0);
+    send_dispatch(3, A_TABLE_MARKERS + 62);
+    send_dispatch(61, A_TABLE_MARKERS + 8);
+    for (int t = 0; t < 63; t++)
+      send(random_message(t));
+    drain();
+    minimum_headers = 700;
   endtask
 
   // Entry of a tag in a given state with sharers, before any error is added.
@@ -1068,7 +1225,7 @@ module ppe_tb;
   task automatic run_ecc();
     int set;
     int position;
-    time_limit_ns = 40000.0;
+    time_limit_ns = 90000.0;
     bring_up();
     configure();
     drain();
@@ -1144,7 +1301,78 @@ module ppe_tb;
       probe(set, pool_tag($urandom_range(0, 5)));
     end
     drain();
-    minimum_headers = 1000;
+    ecc_every_way();
+    tag_pairs();
+    minimum_headers = 2500;
+  endtask
+
+  // Single error in each bit of each way, that way hit, so the corrected entry reaches the entry register.
+  task automatic ecc_every_way();
+    for (int w = 0; w < 4; w++)
+      for (int b = 0; b < 64; b++)
+        for (int v = 0; v < 4; v++)
+          if (v == w)
+            send_entry_write(64 * w + b, v, flip(entry(pool_tag(w), 4'h2, 24'h000100 << v), b));
+          else
+            send_entry_write(64 * w + b, v, entry(pool_tag(8 + v), 4'h1));
+    for (int b = 0; b < 64; b++)
+      for (int w = 0; w < 4; w++)
+        probe(64 * w + b, pool_tag(w));
+    drain();
+  endtask
+
+  // Lookups two tag bits away from a valid way. In the first sets that way holds a single error in tag
+  // bit k, and the pairs are those whose positions OR to the position of bit k, so a compare that took
+  // the pair for one bit would hit. The last sets hold no error.
+  task automatic tag_pairs();
+    int lookup_set [$];
+    int lookup_tag [$];
+    int set;
+    logic [27:0] home;
+    logic [27:0] stored;
+    for (int w = 0; w < 4; w++) begin
+      for (int k = 0; k < 29; k++) begin
+        set = 29 * w + k;
+        home = 28'($urandom);
+        stored = (k < 28) ? home ^ (28'd1 << k) : home;
+        for (int v = 0; v < 4; v++)
+          if (v == w)
+            send_entry_write(set, v, (k < 28) ? flip(entry(home, 4'h3), k) : entry(home, 4'h3));
+          else
+            send_entry_write(set, v, entry(home ^ 28'ha5a5a5a ^ 28'(v), 4'h1));
+        lookup_set.push_back(set);
+        lookup_tag.push_back(home);
+        lookup_set.push_back(set);
+        lookup_tag.push_back(stored);
+        for (int i = 0; i < 28; i++)
+          for (int j = i + 1; j < 28; j++)
+            if (k == 28 ? (i / 4 == j / 4 || (i + j) % 7 == 0)
+                        : (data_position(i) | data_position(j)) == data_position(k)) begin
+              lookup_set.push_back(set);
+              lookup_tag.push_back(stored ^ (28'd1 << i) ^ (28'd1 << j));
+            end
+      end
+    end
+    drain();
+
+    // lookups of one set wait for each other, so sets are taken in turn
+    while (lookup_set.size() > 0) begin
+      int kept_set [$];
+      int kept_tag [$];
+      bit seen [int];
+      foreach (lookup_set[i]) begin
+        if (seen.exists(lookup_set[i])) begin
+          kept_set.push_back(lookup_set[i]);
+          kept_tag.push_back(lookup_tag[i]);
+        end else begin
+          seen[lookup_set[i]] = 1'b1;
+          probe(lookup_set[i], lookup_tag[i]);
+        end
+      end
+      lookup_set = kept_set;
+      lookup_tag = kept_tag;
+    end
+    drain();
   endtask
 
   task automatic run_forwarding();
@@ -1234,7 +1462,84 @@ module ppe_tb;
     feeding = 1'b0;
     out_ready_percent = 100;
     drain();
-    minimum_headers = 1500;
+    count_and_zero_sums();
+    minimum_headers = 2500;
+  endtask
+
+  function automatic logic [127:0] popcount_message(logic [63:0] low, logic [63:0] high);
+    logic [127:0] h = {high, low};
+    h[TYPE_MSB:TYPE_LSB] = 6'(M_POPCOUNT);
+    return h;
+  endfunction
+
+  // Header bits [121:64] give F. The low half makes A + F or A - F zero, or just miss it.
+  function automatic logic [127:0] zero_sum_message(int variant);
+    logic [127:0] h = {random_bits(), random_bits()};
+    logic [63:0] f;
+    case (variant)
+      4: h[121:0] = '0;
+      5: h[121:64] = 58'd1;
+      6: h[121:64] = 58'd1 << 57;
+      default: ;
+    endcase
+    f = {6'd0, h[121:64]};
+    case (variant)
+      0, 5, 6: h[63:0] = -f;
+      1: h[63:0] = f;
+      2: h[63:0] = -f + 64'(1 + $urandom_range(0, 1) * 63);
+      3: h[63:0] = f ^ (64'd1 << $urandom_range(0, 63));
+      default: ;
+    endcase
+    h[TYPE_MSB:TYPE_LSB] = 6'(M_ZERO_SUM);
+    return h;
+  endfunction
+
+  // Count on ALU 1 over edge and random operands of every density, and add and subtract on ALU 0 with
+  // zero and near-zero results under both zero conditions.
+  task automatic count_and_zero_sums();
+    logic [127:0] directed [int];
+    logic [63:0] operands [$];
+    popcount_program(directed);
+    zero_sum_program(directed);
+    foreach (directed[a])
+      send_code(a, directed[a]);
+    send_dispatch(M_POPCOUNT, A_POPCOUNT);
+    send_dispatch(M_ZERO_SUM, A_ZERO_SUM);
+
+    operands.push_back('0);
+    operands.push_back('1);
+    for (int i = 0; i < 64; i++) begin
+      operands.push_back(64'd1 << i);
+      operands.push_back(~(64'd1 << i));
+      operands.push_back((64'd1 << i) - 64'd1);
+    end
+    operands.push_back(64'h5555_5555_5555_5555);
+    operands.push_back(64'haaaa_aaaa_aaaa_aaaa);
+    operands.push_back(64'h3333_3333_3333_3333);
+    operands.push_back(64'hcccc_cccc_cccc_cccc);
+    operands.push_back(64'h0f0f_0f0f_0f0f_0f0f);
+    operands.push_back(64'hf0f0_f0f0_f0f0_f0f0);
+    operands.push_back(64'h00ff_00ff_00ff_00ff);
+    operands.push_back(64'hff00_ff00_ff00_ff00);
+    operands.push_back(64'h0000_ffff_0000_ffff);
+    operands.push_back(64'hffff_0000_ffff_0000);
+    operands.push_back(64'h0000_0000_ffff_ffff);
+    operands.push_back(64'hffff_ffff_0000_0000);
+    for (int k = 0; k < 30; k++) begin
+      logic [63:0] a = random_bits();
+      logic [63:0] b = random_bits();
+      logic [63:0] c = random_bits();
+      operands.push_back(a & b & c);
+      operands.push_back(a & b);
+      operands.push_back(a);
+      operands.push_back(a | b);
+      operands.push_back(a | b | c);
+    end
+    foreach (operands[i])
+      send(popcount_message(operands[i], operands[(i * 7 + 3) % operands.size()]));
+    for (int k = 0; k < 140; k++)
+      send(zero_sum_message(k % 8));
+    drain();
   endtask
 
   initial begin

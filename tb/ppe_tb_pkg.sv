@@ -38,6 +38,9 @@ package ppe_tb_pkg;
   localparam int M_CONTEXT = 12;
   localparam int M_REWRITE = 13;
   localparam int M_WHO = 14;
+  localparam int M_POPCOUNT = 15;
+  localparam int M_STORE = 20;
+  localparam int M_ZERO_SUM = 21;
   localparam int M_RANDOM = 16;                    // 16 to 19
   localparam int M_UNCONFIGURED = 40;              // 40 to 62 never get a dispatch entry
 
@@ -70,6 +73,10 @@ package ppe_tb_pkg;
   localparam int A_CONTEXT = 340;
   localparam int A_REWRITE = 344;
   localparam int A_WHO = 232;
+  localparam int A_POPCOUNT = 200;
+  localparam int A_ZERO_SUM = 208;
+  localparam int A_STORE = 248;
+  localparam int A_TABLE_MARKERS = 400;            // one marker per message type, 64 addresses
   localparam int A_RANDOM = 384;                   // four regions of 32
   localparam int A_WRAP = 511;
 
@@ -625,6 +632,34 @@ package ppe_tb_pkg;
       for (int s = 16; s < 32; s++)
         p[b + s] = random_push(-1, -1, fin() | branch($urandom_range(0, 3), $urandom_range(0, 511)));
     end
+  endfunction
+
+  // DIRECTED HANDLERS
+  // Count on ALU 1 of both header halves and of a rotated, masked low half.
+  function automatic void popcount_program(ref logic [127:0] p [int]);
+    /* verilator no_inline_task */
+    p[A_POPCOUNT + 0] = mi(copy(), ZR, HL, NONE, ctl(OP_COUNT, 0, 0, 63), ZR, NONE, 1'b0, 0, push());
+    p[A_POPCOUNT + 1] = mi(copy(), ZR, HH, NONE, ctl(OP_COUNT, 0, 0, 63), ZR, NONE, 1'b0, 0, push());
+    p[A_POPCOUNT + 2] = mi(copy(), ZR, HL, NONE, ctl(OP_COUNT, 13, 5, 60), ZR, NONE, 1'b0, 0, push() | fin());
+  endfunction
+
+  // Add and subtract on ALU 0 of the low half and header bits [121:64], each flag branch taken or not.
+  function automatic void zero_sum_program(ref logic [127:0] p [int]);
+    /* verilator no_inline_task */
+    int b = A_ZERO_SUM;
+    for (int k = 0; k < 4; k++) begin
+      logic [22:0] test = ctl((k < 2) ? OP_ADD : OP_SUB, 0, 0, 57, (k % 2 == 0) ? COND_ZERO : COND_NONZERO);
+      p[b + 0] = mi(test, HL, HH, NONE, pass(), ZR, NONE, 1'b0, 0, on_flag(b + 2));
+      p[b + 1] = marker(16 * k, jump(b + 3));
+      p[b + 2] = marker(16 * k + 1);
+      b += 3;
+    end
+    p[b] = push_pair(HH, HL, fin());
+  endfunction
+
+  // A single directory write to way 2 with no read before it.
+  function automatic logic [127:0] store_instruction();
+    return mi(copy(), ZR, HL, NONE, extract(0, 0, 56), ZR, NONE, 1'b0, 0, dir_write_way(2) | push() | fin());
   endfunction
 
   // ENGINE MODEL
