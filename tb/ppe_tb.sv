@@ -931,14 +931,20 @@ module ppe_tb;
     offer_interval = interval;
     feeding = 1'b1;
     cycles($urandom_range(200, 400));
-    pulse_core_reset(length, core_period * (0.3 + 0.4 * real'($urandom_range(0, 100)) / 100.0));
+    fork
+      pulse_core_reset(length, core_period * (0.3 + 0.4 * real'($urandom_range(0, 100)) / 100.0));
+      begin
+        @(negedge core_rst_n);
+        offer_interval = 1;
+        next_offer_cycle = core_cycle;
+      end
+    join
     @(posedge core_clk);
     feeding = 1'b0;
 
     // The synchronisers were reset with the pin, so test mode stays on until they have released.
     cycles(8);
     test_mode = 1'b0;
-    offer_interval = 1;
     if (direct_resets != resets + 1)
       fail("core reset in test mode did not act at the first edge");
     if (direct_first_transfers != transfers + 1)
