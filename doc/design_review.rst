@@ -4,8 +4,9 @@ Planet-PPE design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through
 it. Each row is a fault that was shown with a failing case, with its fix in the plan and the run that covers
 it. Rows O, L and B come from the first review (ordinary operation, limits and mode changes, budgets). Rows
-R1 to R4 come from a second review of the fixed plan, and R5 from the first bench runs. Bench runs are named by their plusargs, and the other
-runs are the sign-off command, the project's own scripts and the Murphi models.
+R1 to R4 come from a second review of the fixed plan, R5 from the first bench runs, and R6 to R11 from a
+review of the plan as changed after them. Bench runs are named by their plusargs, and the other runs are the
+sign-off command, the project's own scripts and the Murphi models.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ runs are the sign-off command, the project's own scripts and the Murphi models.
      - high
      - The pending buffer is compared in S3, when the data returns, including the entry that drains in that
        cycle, and a write never merges into a draining entry.
-     - directory pipeline model in Murphi, ``test=forward``
+     - directory pipeline model in Murphi, ``test=forwarding``
    * - O3
      - Unit clock gates enabled only by their own unit's state could not wake, so the first header into an
        idle block was lost.
@@ -148,3 +149,51 @@ runs are the sign-off command, the project's own scripts and the Murphi models.
        buffer drain, so the four entries of the plan are never all used (at most three, shown by the
        directory pipeline model and held by an assertion in every bench run).
      - ``test=workload`` (``FIGURE message_cycles`` 8.000), directory pipeline model in Murphi
+   * - R6
+     - The plan's gate enables, read as flops of the previous cycle, would pass only the edge after the write.
+       The first message into an idle engine, an isolated read's result and write, and stage valid bits
+       behind their own stage gates would be lost or frozen.
+     - high
+     - The clocking section states that every enable is valid in the cycle of the write it clocks, lists each
+       gate's enable as the RTL forms it (the grant is decided in its own cycle), and keeps the stage valid
+       bits on the unit clock.
+     - ``test=idle`` (one message into an idle engine), ``test=forwarding`` and ``test=config`` (isolated
+       reads, writes and raw accesses), scan shift simulation
+   * - R7
+     - A handler's last instruction writes the directory and ends, and the next message, to another set, is
+       granted to the same context in that instruction's S2. With the header as the write's set source, the
+       write in S4 would go to the new message's set.
+     - high
+     - The plan states that the set and the way (status register for operation 2, instruction field for
+       operation 3) are read in S2 and carried with the instruction to S4, as the RTL does.
+     - ``test=forwarding`` (last instruction writes and ends, next message to another set on the same
+       context), ``test=config``
+   * - R8
+     - The timing budgets left out the 5 % derate on the unshared clock path (about 25 ps with unit gates
+       250 ps before their flops), the 30 ps skew allowed at port registers and about 200 ps of hold buffers
+       on SRAM inputs.
+     - low
+     - All three are in the stage and port tables. The S3 paths lack 26 and 90 ps in RVT and gain about 75
+       and 55 ps with LVT, S0 keeps 50 ps, and the tightest port is ``out_ready`` at 127 ps.
+     - setup at SS with extracted parasitics and 5 % OCV, port budgets and skew at port registers
+   * - R9
+     - The unit table gave estimated flops and cells (about 6,800 and 37,700), which the trial synthesis
+       did not bear out (7,204 flops, 35,214 cells).
+     - low
+     - Flops and clock gates per unit are counted from the RTL, and the trial's synthesized and placed
+       figures replace the estimates.
+     - trial synthesis and placement at four contexts
+   * - R10
+     - The receiver's buffering bound counted 128 outbound headers, but the output register and skid hold two
+       more, 130 in all.
+     - low
+     - The bound is (132 + ``CONTEXTS``) x h + 130 headers, 402 for h = 2 at four contexts.
+     - ``test=backpressure``, protocol model in Murphi with and without the receiver rule
+   * - R11
+     - At two or three contexts the die can be under 125 um high, so the north row of bumps falls outside and
+       the north-west corner is about 90 um from its nearest VDD bump, beyond the 79 um that M8 and M9 were
+       sized for.
+     - low
+     - Bump rows are derived from the chosen outline, and M8 and M9 are sized for the worst corner distance
+       of that outline.
+     - sign-off IR run with the bumps as sources at the frozen outline
