@@ -97,7 +97,7 @@ Outbound receiver rule
 The engine stops accepting inbound headers when its inbound queue is full and stops issuing when its egress
 queue is full. The receiver of ``out_header`` must therefore keep accepting while its own sends to this engine
 are blocked, or two engines that send to each other can deadlock. With its inbound side blocked, an engine can
-still send up to (132 + ``CONTEXTS``) x h + 128 headers, where h is the number of headers its handlers push,
+still send up to (132 + ``CONTEXTS``) x h + 130 headers, where h is the number of headers its handlers push,
 and the receiver must hold or pass on that many without waiting for ``in_ready``. The interface note gives the
 rule (section *Ordering*), and the model-checking note gives the case that deadlocks without it.
 

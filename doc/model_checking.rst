@@ -225,7 +225,7 @@ cycle t. Raw accesses and the sweep never take the port from a drain, because th
 buffer is empty.
 
 With the pending term and four entries the rule still holds a ready context back for up to three cycles at the
-stress size, with no merge ever happening there. With eight entries, as the specification now has, the term
+stress size, with no merge ever happening there. With eight entries, which the design had for a time, the term
 can never hold back an issue, because the count is at most 3 + 3 + 1 + 1.
 
 Variants and witnesses
@@ -291,7 +291,7 @@ Pipeline:
 - A new pending entry never reuses the slot that drains in the same cycle.
 - The configuration barrier waits for the pipeline, then for an empty buffer and the end of the sweep. Raw
   accesses go straight to the array.
-- The issue rule's pending term is correct but never needed. We propose to drop the term and keep four
+- The issue rule's pending term is correct but never needed. The design has dropped it and keeps four
   entries (three is the bound), which gives back the issue slots it cost without the area of eight entries.
   The RTL's room assertion stays.
 
