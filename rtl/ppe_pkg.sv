@@ -2,7 +2,7 @@
 package ppe_pkg;
 
   // SIZING
-  localparam int CONTEXTS = 4;                     // hardware contexts, 2 to 6
+  localparam int CONTEXTS = 6;                     // hardware contexts, 2 to 6
   localparam int CONTEXT_BITS = 3;
   localparam int SCAN_CHAINS = 16;
   localparam int CORE_CHAINS = 14;                 // chains 0 to 13 on core_clk, the rest on fabric_clk
