@@ -1,0 +1,14 @@
+run,commit,stage,core_wns_ps,core_tns_ps,fabric_wns_ps,hold_ps,overflow,drc,instances,utilization_pct,area_um2,notes
+trial_a,2cbbd8f,place,-1132.0,-99344.1,186.7,n/a,n/a,n/a,36873,52.9,5724,4 contexts; VT R; generic ABC pass; flow and top-level RTL not yet committed
+trial_b,2cbbd8f,place,-566.9,-46992.0,185.9,n/a,n/a,n/a,37111,53.1,5750,as a with VT R L
+trial_c,2cbbd8f,place,-260.5,-12232.9,192.2,n/a,n/a,n/a,37069,53.0,5748,as b with VT R L SL and SYNTH_NOABC 1; SLVT 7.4 %; leakage 0.290 mW
+trial_d,21c217a,place,-9.1,-120.3,177.3,n/a,n/a,n/a,36454,52.8,5696,as c on the execution pipeline committed in e3065d2; SLVT 2.2 %; leakage 0.164 mW
+trial_e,e3065d2,place,-20.7,-575.4,199.3,n/a,n/a,n/a,40019,53.0,5656,as d with ABC_SCRIPT area and SYNTH_NOABC 0; SLVT 3.9 %
+trial_f,d0ac814,place,-13.8,-269.7,148.1,n/a,n/a,n/a,38722,52.9,6009,as d with the eight-entry pending buffer; settings committed in 1cc2342; SLVT 4.5 %; leakage 0.228 mW
+trial_g,d8b9f31,place,-186.6,-13497.3,117.3,n/a,n/a,n/a,38895,53.0,6037,as f with VT R L; leakage 0.088 mW
+synth_noabc,4a34231,synth,-331.1,n/a,n/a,n/a,n/a,n/a,33082,n/a,n/a,4 contexts; committed settings; synthesized netlist timed with ideal wires and RVT only; 154 failing endpoints
+synth_adder_map,4a34231,synth,-344.7,n/a,n/a,n/a,n/a,n/a,31969,n/a,n/a,as synth_noabc with ADDER_MAP 1; nine FAx1 in series on the worst path; 167 failing endpoints
+synth_generic_abc,4a34231,synth,-650.9,n/a,n/a,n/a,n/a,n/a,32818,n/a,n/a,as synth_noabc with SYNTH_NOABC 0; 235 failing endpoints
+contexts_4,4a34231,place,-29.5,-966.4,161.2,n/a,n/a,n/a,36867,53.0,5725,CONTEXTS 4 in a copy of the package; die 192.24 x 129.60 um; SLVT 5.7 %; leakage 0.253 mW
+contexts_5,4a34231,place,-12.9,-95.3,190.2,n/a,n/a,n/a,39646,53.0,6261,CONTEXTS 5 in a copy of the package; die 196.02 x 132.30 um; SLVT 4.7 %; leakage 0.247 mW
+contexts_6,4a34231,place,-7.2,-105.8,300.9,n/a,n/a,n/a,41858,52.6,6743,CONTEXTS 6 in a copy of the package; die 200.34 x 135.00 um; SLVT 1.9 %; leakage 0.185 mW; chosen
