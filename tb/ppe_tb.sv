@@ -1382,7 +1382,7 @@ module ppe_tb;
   endtask
 
   task automatic run_forwarding();
-    time_limit_ns = 40000.0;
+    time_limit_ns = 70000.0;
     bring_up();
     configure();
     drain();
@@ -1415,7 +1415,41 @@ module ppe_tb;
         send(message(M_COUNT, 2, k, pool_tag(2), transaction++, random_bits()));
     end
     drain();
+    merging_writes();
     minimum_headers = 1500;
+  endtask
+
+  // One context writes a way twice in consecutive instructions, right after another context's single
+  // write, while the others read. The reads starve the drain, so the second write finds the first still
+  // pending behind the single write, and the reads after it must see the second alone. The contexts'
+  // relative phase cannot be seen at the ports, so the roles and the single write's position are swept.
+  task automatic merging_writes();
+    logic [127:0] directed [int];
+    int set = 0;
+    chain_program(directed);
+    foreach (directed[a])
+      send_code(a, directed[a]);
+    send_dispatch(M_CHAIN_READER, A_CHAIN);
+    send_dispatch(M_CHAIN_DOUBLE, A_CHAIN + 12);
+    drain();
+    for (int position = 5; position < 10; position++) begin
+      send_dispatch(M_CHAIN_SINGLE, A_CHAIN + 16 - position);
+      for (int double_context = 0; double_context < CONTEXTS; double_context++)
+        for (int single_context = 0; single_context < CONTEXTS; single_context++) begin
+          if (single_context == double_context)
+            continue;
+          for (int c = 0; c < CONTEXTS; c++) begin
+            logic [127:0] h;
+            int role = (c == double_context) ? 1 : (c == single_context) ? 2 : 0;
+            int kind = (role == 1) ? M_CHAIN_DOUBLE : (role == 2) ? M_CHAIN_SINGLE : M_CHAIN_READER;
+            h = message(kind, c, set, $urandom, transaction++, random_bits());
+            h[59:56] = 4'(role);
+            send(h);
+            set = (set + 1) % SETS;
+          end
+          drain();
+        end
+    end
   endtask
 
   task automatic run_backpressure();

@@ -41,6 +41,9 @@ package ppe_tb_pkg;
   localparam int M_POPCOUNT = 15;
   localparam int M_STORE = 20;
   localparam int M_ZERO_SUM = 21;
+  localparam int M_CHAIN_READER = 22;
+  localparam int M_CHAIN_DOUBLE = 23;
+  localparam int M_CHAIN_SINGLE = 24;
   localparam int M_RANDOM = 16;                    // 16 to 19
   localparam int M_UNCONFIGURED = 40;              // 40 to 62 never get a dispatch entry
 
@@ -75,6 +78,10 @@ package ppe_tb_pkg;
   localparam int A_WHO = 232;
   localparam int A_POPCOUNT = 200;
   localparam int A_ZERO_SUM = 208;
+  localparam int A_CHAIN_TABLE = 224;
+  localparam int A_DOUBLE_BODY = 240;
+  localparam int A_SINGLE_BODY = 249;
+  localparam int A_CHAIN = 480;                    // sixteen reads
   localparam int A_STORE = 248;
   localparam int A_TABLE_MARKERS = 400;            // one marker per message type, 64 addresses
   localparam int A_RANDOM = 384;                   // four regions of 32
@@ -655,6 +662,37 @@ package ppe_tb_pkg;
       b += 3;
     end
     p[b] = push_pair(HH, HL, fin());
+  endfunction
+
+  // A chain of sixteen reads, entered at any point, that ends in a sixteen-way branch on header bits [59:56]:
+  // 0 push the status, 1 write way 1 twice in consecutive instructions, 2 write way 2 once. Every other
+  // instruction reads, so that no drain slot falls between the writes and the reads after them. The two
+  // entries of the double write share tag and state, and the second carries the first's sharers shifted
+  // down by eight.
+  function automatic void chain_program(ref logic [127:0] p [int]);
+    /* verilator no_inline_task */
+    for (int i = 0; i < 15; i++)
+      p[A_CHAIN + i] = nop(dir_read());
+    p[A_CHAIN + 15] = mi(extract(56, 0, 3), ZR, HL, NONE, pass(), ZR, NONE, 1'b0, 0, dir_read() | on_field(A_CHAIN_TABLE));
+    p[A_CHAIN_TABLE + 0] = push_status(fin());
+
+    // double write: r4 tag, r5 first sharers, r6 first entry, r7 second entry
+    p[A_CHAIN_TABLE + 1] = mi(extract(16, 0, 27), ZR, HL, R4, extract(0, 32, 55), ZR, R5, 1'b0, 0,
+                              dir_read() | jump(A_DOUBLE_BODY));
+    p[A_DOUBLE_BODY + 0] = mi(insert(0, 32, 55), R4, R5, R6, extract(8, 32, 55), ZR, R7, 1'b0, 0, dir_read());
+    p[A_DOUBLE_BODY + 1] = mi(insert(0, 0, 27), R7, R4, R7, insert(36, 28, 31), R6, R6, 1'b1, 1, dir_read());
+    p[A_DOUBLE_BODY + 2] = mi(insert(36, 28, 31), R7, IM, R7, pass(), R6, NONE, 1'b0, 1, dir_write_way(1));
+    p[A_DOUBLE_BODY + 3] = mi(copy(), ZR, ZR, NONE, pass(), R7, NONE, 1'b0, 0, dir_write_way(1));
+    for (int i = 4; i < 7; i++)
+      p[A_DOUBLE_BODY + i] = nop(dir_read());
+    p[A_DOUBLE_BODY + 7] = push_status(fin());
+
+    // single write of the low header bits
+    p[A_CHAIN_TABLE + 2] = mi(copy(), ZR, HL, NONE, extract(0, 0, 56), ZR, NONE, 1'b0, 0,
+                              dir_write_way(2) | jump(A_SINGLE_BODY));
+    for (int i = 0; i < 4; i++)
+      p[A_SINGLE_BODY + i] = nop(dir_read());
+    p[A_SINGLE_BODY + 4] = push_status(fin());
   endfunction
 
   // A single directory write to way 2 with no read before it.
