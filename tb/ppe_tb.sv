@@ -741,7 +741,7 @@ module ppe_tb;
     $display("FIGURE quarter_message_cycles %0.4f", real'(window) / real'(window_completed));
     if (window_completed < window / offer_interval - 2)
       fail($sformatf("only %0d messages completed at a quarter of the full rate", window_completed));
-    minimum_headers = 150;
+    minimum_headers = window / offer_interval;
   endtask
 
   task automatic run_idle();
@@ -779,7 +779,9 @@ module ppe_tb;
     drain(400);
     write_then_regrant();
     alone_after_idle();
-    minimum_headers = 100;
+
+    // at least one header for each message and raw read above
+    minimum_headers = 84 + 7 * CONTEXTS;
   endtask
 
   // A handler whose last instruction writes the directory, with its context granted at once to a waiting
@@ -1487,7 +1489,7 @@ module ppe_tb;
     feeding = 1'b0;
     out_ready_percent = 100;
     drain();
-    minimum_headers = 800;
+    minimum_headers = int'(6400.0 / stated_cycles());
   endtask
 
   task automatic run_alu();
