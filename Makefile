@@ -16,7 +16,7 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT DIE_WIDTH CORE_MARGIN SYNTH_TO
   RING_BAND_HEIGHT RING_BAND_DENSITY
 PLACE_SETTINGS = CORNERS PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC
 
-.PHONY: all synth floorplan gplace place report image ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci-signoff ci clean-flow
+.PHONY: all synth floorplan gplace place report image doc-image ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci clean-flow
 all: place
 
 $(LOGS):
@@ -64,6 +64,11 @@ image: place
 	  || { tail -20 $(LOGS)/3_place_image.log; exit 1; }
 	@echo "picture in $(FLOW_BUILD)/3_place.png"
 
+# The documents' layout picture is downscaled to about 100 kB.
+doc-image: image
+	mkdir -p doc/images
+	convert $(FLOW_BUILD)/3_place.png -resize 800x -strip -colors 64 doc/images/ppe_placed.png
+
 # CI
 # The flow runs through global placement, is checked in both modes, and is then judged early.
 ci-flow: gplace
@@ -104,10 +109,13 @@ ci-flow-fails: gplace
 	@grep -q "FAIL sdc: .*in_payload" $(LOGS)/checks_unmatched.log || { tail -5 $(LOGS)/checks_unmatched.log; exit 1; }
 	@echo "checks fail on tests/cases/sdc_unmatched.sdc as expected"
 
-ci-signoff:
-	signoff run signoff/ppe.toml --only lock,design,bench
-
-ci: ci-signoff ci-flow ci-flow-fails check-floorplan check-floorplan-fails
+# Every step runs, so that one failure does not hide the next, and the target fails if any failed.
+ci:
+	@status=0; \
+	signoff run signoff/ppe.toml --only lock,design,bench,mutants --out build/signoff_ci || status=1; \
+	$(PYTHON) -m pytest -q tests || status=1; \
+	$(MAKE) ci-flow ci-flow-fails check-floorplan check-floorplan-fails || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
