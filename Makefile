@@ -77,7 +77,7 @@ ci-flow: gplace
 	  status=$$?; grep -E "^(FAIL|checks)" $(LOGS)/3_1_gplace_checks_$$mode.log; \
 	  grep -q "^checks .* clean" $(LOGS)/3_1_gplace_checks_$$mode.log && [ $$status -eq 0 ] || exit 1; \
 	done
-	signoff run signoff/ppe.toml --early $(FLOW_BUILD)/3_1_gplace.odb --out build/signoff_early
+	signoff run signoff/ppe.toml -j $(NUM_CORES) --early $(FLOW_BUILD)/3_1_gplace.odb --out build/signoff_early
 
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/3_1_gplace.odb \
   --hierarchy $(FLOW_BUILD)/1_synth.hier.tsv
@@ -112,7 +112,7 @@ ci-flow-fails: gplace
 # Every step runs, so that one failure does not hide the next, and the target fails if any failed.
 ci:
 	@status=0; \
-	signoff run signoff/ppe.toml --only lock,design,bench,mutants --out build/signoff_ci || status=1; \
+	signoff run signoff/ppe.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff_ci || status=1; \
 	$(PYTHON) -m pytest -q tests || status=1; \
 	$(MAKE) ci-flow ci-flow-fails check-floorplan check-floorplan-fails || status=1; \
 	exit $$status
