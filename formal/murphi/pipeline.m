@@ -5,13 +5,13 @@ const
   PENDING_DEPTH: 4;
   PROGRAM_LENGTH: 2;
   CONFIG_PACKETS: true;
-  HOLD_LIMIT: 4;                   -- cycles the issue rule alone may hold back a ready context
+  HOLD_LIMIT: 0;                   -- cycles the issue rule alone may hold back a ready context
   CHECK_LIVENESS: true;
 
   -- VARIANTS
   COMPARE_STAGE: 3;                -- stage that merges the pending buffer into the read data
   FORWARD_DRAINING: true;          -- the compare also sees the entry that drains in its cycle
-  ISSUE_RULE: true;                -- S0 keeps room in the pending buffer for every write in flight
+  ISSUE_RULE: false;               -- S0 keeps room in the pending buffer for every write in flight
   BARRIER_WAITS_FOR_BUFFER: true;
   BARRIER_WAITS_FOR_SWEEP: true;
 
