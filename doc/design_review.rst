@@ -139,7 +139,8 @@ sign-off command, the project's own scripts and the Murphi models.
      - high
      - The barrier first waits for no instruction in S1 to S4 and no outstanding read, and only then for an
        empty pending buffer and the end of the sweep.
-     - ``test=config`` (raw entry read straight after a handler's write), directory pipeline model in Murphi
+     - ``test=config`` (raw entry read straight after a handler's write). The directory pipeline model checks
+       only the later part of the barrier, because it tests the pipeline and the buffer in one cycle.
    * - R5
      - The full-load workload measured 8.20 cycles per message against the stated 8.0, because the issue rule
        that keeps room in a four-entry pending buffer counts every instruction in S1 and every write in S2

@@ -147,6 +147,7 @@ module ppe_pending_buffer (
   always @(posedge clk) begin
     if (rst_n && checking) begin
       assert (!(write && count == COUNT_BITS'(ENTRIES)));
+      assert (count < COUNT_BITS'(ENTRIES));
     end
   end
 
