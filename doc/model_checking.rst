@@ -389,7 +389,6 @@ head of the egress queue while its own send waits. Nothing can move again.
   and nothing is lost. Once ``out_ready`` is high, the offered header is taken, every header leaves exactly
   once, each handler's headers in program order and each set's handlers in arrival order, and every message
   completes.
-- Covered by ``test=backpressure``.
 
 Disabled engine (``protocol_disabled_holds``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,8 +401,6 @@ them could never take the control packet, and nothing moves again.
 - Expected: each of the first 140 comes back as a refused header (type 0x3e, bits [61:56] its type, every
   other bit unchanged), in arrival order, and ``in_ready`` never stays low while ``out_ready`` is high. The
   control packet then acts and the later messages run their handlers.
-- Covered by ``test=config`` (six messages ahead of the first configuration packets, more than the window
-  holds) and ``test=reset_both``. Neither sends more than the inbound queue holds.
 
 Outbound order (``protocol_outbound_reordered``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,7 +415,6 @@ acknowledges without data, and the home loses the line's value.
 - Expected: on ``out_header`` every header of the first handler leaves before any header of the second, at
   any ``out_ready`` pattern. Order outside the block is the integrator's part (*Planet-PPE integration
   notes*).
-- Covered by the scoreboard's per-set order check, which runs in every bench run.
 
 Forwarding from a draining entry (``pipeline_drain_not_forwarded``, ``pipeline_compare_in_s4``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,7 +432,6 @@ design review*.
   other sets so that a read holds S2 in the cycle after the write enters the buffer, and sweep their offset
   over 0 to 7 cycles and their contexts.
 - Expected: the second handler pushes the entry that the first wrote, at every offset.
-- Covered by ``test=forwarding``.
 
 Barrier after a write (``pipeline_barrier_ignores_buffer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,7 +445,6 @@ pending, a barrier that did not wait for the buffer reads the old entry from the
   followed by a message whose handler reads the entry and pushes it.
 - Expected: the raw-entry answer holds the handler's write with its fresh check bits. The later handler reads
   the raw value, which no drain overwrites.
-- Covered by ``test=config``.
 
 Barrier during the sweep (``pipeline_barrier_ignores_sweep``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,7 +455,6 @@ Trace: an entry-read packet arrives right after reset and acts before the sweep 
   an entry-write packet at that edge, followed by an entry-read packet of the same entry.
 - Expected: the first answer has bits [63:0] all zero and leaves no earlier than 256 cycles after the reset
   ends. The second answer holds the raw value written, which the sweep has not overwritten.
-- Covered by ``test=reset_core``.
 
 Three pending entries (``pipeline_two_entries_without_issue_rule``, ``pipeline_witness_three_pending``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,8 +472,6 @@ issue rule the same schedule held a ready context back for three cycles in a row
   offset of the read-only stream over 0 to 7 cycles.
 - Expected: every read returns the latest write, the RTL's room assertion never fires, and in the full-load
   workload the engine completes one message per 8.0 cycles, so the buffer costs no issue slot.
-- Covered by ``test=forwarding`` (fills to many sets with readers) and ``test=workload``
-  (``message_cycles``).
 
 Merge and write beside a drain (``pipeline_witness_merge``, ``pipeline_witness_beside_drain``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,8 +487,77 @@ beside it.
   over the contexts and the offset of the second write over the cycles around the first entry's drain.
 - Expected: every later read of the entry, by a handler or by an entry-read packet, returns the second write,
   and the room assertion never fires.
-- Covered by ``test=forwarding`` (merging writes, for the merge). No bench run is known to aim at a write in
-  the cycle of its entry's drain, and the bench's coverage should show whether it is reached.
+
+Bench runs
+~~~~~~~~~~
+
+Each case is a directed part of one bench run, named below by its plusargs as in ``design.json``. The
+scoreboard's checks (every header exactly once, each handler's headers in program order, each set's handlers
+in arrival order, values from the reference model) apply in every run. The RTL's assertions, among them those
+on the pending-write buffer, are built into every run and stop it when they fire.
+
+================================  ==================================  ====================================================
+Counterexample                    Bench run                           Check
+================================  ==================================  ====================================================
+Receiver rule                     ``test=backpressure``               Once ``in_ready`` has been low for 200 cycles with
+                                                                      ``out_ready`` low, it stays low for 1,000 more
+                                                                      cycles, while ``out_valid`` stays high with the
+                                                                      same header and the offered header stays offered.
+                                                                      That header is the next one taken after
+                                                                      ``out_ready`` rises, and every message completes.
+Disabled engine                   ``test=reset_core``, both seeds     After a core reset, 200 ordinary messages offered
+                                                                      from the first edge, ahead of the control packet,
+                                                                      come back as refused headers in arrival order, and
+                                                                      at least 200 refused headers must be counted.
+                                                                      ``in_ready`` must not be low for more than 16 cycles
+                                                                      in a row while ``out_ready`` is high and a message
+                                                                      is offered (0 seen). After the control packet, 20
+                                                                      messages start at address 0 and 40 run the home
+                                                                      handlers once the dispatch entries are sent.
+Outbound order                    ``test=backpressure``               64 pairs to one set, 32 with ``out_ready`` high in
+                                                                      30 % of cycles and 32 with it toggling. The first
+                                                                      message is an exclusive read of a shared line
+                                                                      (invalidation and grant), the second a shared read
+                                                                      that evicts that line (eviction and grant). Every
+                                                                      header of the first must leave before any of the
+                                                                      second, and all 64 pairs must be checked.
+Forwarding from a draining entry  ``test=forwarding``                 Two read-modify-writes of one set back to back,
+                                                                      with 0 to 2 probes of other sets ahead of them and
+                                                                      readers of other sets offered 0 to 7 cycles later.
+                                                                      The second handler must push the entry that the
+                                                                      first wrote, at each of the 24 combinations.
+Barrier after a write             ``test=config``                     In eight rounds a handler writes an entry as its
+                                                                      last instruction and is followed at once by an
+                                                                      entry-read packet, or by an entry-write packet, an
+                                                                      entry read and a probe. The answer must hold the
+                                                                      handler's write with its check bits, and the probe
+                                                                      the raw value.
+Barrier during the sweep          ``test=reset_core``, both seeds     An entry-read packet at the 5th edge after the
+                                                                      release, of an entry written before the reset, must
+                                                                      answer zero, and an entry-write packet at that edge
+                                                                      must read back unchanged. In every run, no header
+                                                                      but a refused one may leave earlier than 255 cycles
+                                                                      after the first edge at which ``in_ready`` is high,
+                                                                      which is 256 cycles after the reset ends (262 is
+                                                                      the nearest seen).
+Three pending entries             ``test=forwarding`` and             Read-modify-writes of three sets offered back to
+                                  ``test=workload``                   back, readers of other sets offered 0 to 7 cycles
+                                                                      later, then a second read-modify-write of each set,
+                                                                      which must see the first, and probes of the three.
+                                                                      The workload must take at most 8.16 cycles per
+                                                                      message (8.0 stated, 8.000 measured).
+Merge and write beside a drain    ``test=forwarding``                 Two one-instruction stores to way 2 of one set,
+                                                                      with 0 to 2 readers of other sets ahead of the
+                                                                      first store and the second offered 0 to 31 cycles
+                                                                      after it, over the readers' whole run. An entry
+                                                                      read and a probe that hits way 2 must then return
+                                                                      the second store.
+================================  ==================================  ====================================================
+
+The drain cannot be seen at the ports, so the last sweep aims at a write in the cycle of its entry's drain
+without showing that it is reached. Every directed check in the table, all but the workload's rate, was seen
+to fail on a bench copy with a wrong expectation or stimulus, for example a model that keeps the directory over
+the reset, a dispatch packet ahead of the refused messages, or a pulse of ``out_ready`` during the hold.
 
 Running
 -------

@@ -78,6 +78,8 @@ module ppe_tb;
     $display("SUMMARY test=%s seed=%0d items=%0d headers=%0d discarded=%0d instructions=%0d ring=%0d sideband_resets=%0d time=%0.1f ns",
              test_name, seed, accepted_items, received, discarded, model.instructions, ring_checks,
              sideband_reset_checks, $realtime);
+    $display("SUMMARY refused=%0d pairs=%0d sweep_margin=%0d refusal_stall=%0d", refused_received, pairs_checked,
+             sweep_margin, refusal_stall_longest);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -121,11 +123,26 @@ module ppe_tb;
   int received = 0;
   int discarded = 0;
   int accepted_items = 0;
+  logic [127:0] last_accepted;
   int completed_items = 0;
   int outstanding_items = 0;                       // items with headers still expected
   int settled_item = 0;                            // every configuration packet before it has acted
   bit window_open = 1'b0;
   int window_completed = 0;
+  int refused_received = 0;
+
+  // Pairs of messages to one set: the second item of each pair names the first, whose last header must
+  // already have left when the second's first header leaves.
+  bit pair_tracking = 1'b0;
+  int pair_open = -1;
+  int pair_first [int];                            // second item to first item
+  bit pair_first_done [int];
+  int pairs_checked = 0;
+
+  // Nothing but a refused header can leave before the sweep that follows a core reset has ended.
+  localparam int SWEEP_CYCLES = 256;
+  int core_ready_cycle = -100000;                  // first edge at which in_ready may be high
+  int sweep_margin = 100000;                       // fewest cycles from that edge to such a header
 
   function automatic string describe(logic [127:0] h);
     return $sformatf("%h (type %h, set %h)", h, h[TYPE_MSB:TYPE_LSB], h[SET_MSB:SET_LSB]);
@@ -134,6 +151,7 @@ module ppe_tb;
   function automatic void accept_inbound(logic [127:0] h);
     int instructions = model.instructions;
     accepted_items++;
+    last_accepted = h;
     model.accept(h);
     if (trace)
       $display("%0.3f in  item %0d runs %0d instructions", $realtime, model.items, model.instructions - instructions);
@@ -143,6 +161,15 @@ module ppe_tb;
     end
     if (model.produced.size() > 0)
       outstanding_items++;
+    if (pair_tracking && h[TYPE_MSB:TYPE_LSB] != TYPE_CONFIG) begin
+      if (pair_open < 0) begin
+        pair_open = model.items;
+        pair_first_done[model.items] = 1'b0;
+      end else begin
+        pair_first[model.items] = pair_open;
+        pair_open = -1;
+      end
+    end
     if (trace)
       foreach (model.produced[i])
         $display("%0.3f in  item %0d %s expects key %0d epoch %0d %s", $realtime, model.items, describe(h),
@@ -202,6 +229,25 @@ module ppe_tb;
     e = expected[best].pop_front();
     if (expected[best].size() == 0)
       expected.delete(best);
+    if (e.key == KEY_REFUSED) begin
+      refused_received++;
+    end else begin
+      if (core_cycle - core_ready_cycle < sweep_margin)
+        sweep_margin = core_cycle - core_ready_cycle;
+      if (core_cycle - core_ready_cycle < SWEEP_CYCLES - 1)
+        fail($sformatf("header %s left %0d cycles after in_ready rose, before the directory sweep had ended",
+                       describe(h), core_cycle - core_ready_cycle));
+    end
+    if (pair_first.exists(e.item)) begin
+      if (!pair_first_done[pair_first[e.item]])
+        fail($sformatf("item %0d sent a header before item %0d of its set had sent its last", e.item,
+                       pair_first[e.item]));
+      else
+        pairs_checked++;
+      pair_first.delete(e.item);
+    end
+    if (e.last && pair_first_done.exists(e.item))
+      pair_first_done[e.item] = 1'b1;
     epoch_open[epoch]--;
     if (epoch_open[epoch] == 0)
       epoch_open.delete(epoch);
@@ -247,6 +293,11 @@ module ppe_tb;
   bit check_full_queue = 1'b0;                     // every item in flight gives a header
   int in_ready_low_cycles = 0;
   int stalled_cycles = 0;
+  bit expect_blocked = 1'b0;                       // egress and inbound queue full, out_ready low
+  bit watch_refusals = 1'b0;                       // enable bit clear, ordinary messages offered
+  int refusal_stall = 0;                           // cycles in a row with in_ready low against them
+  int refusal_stall_longest = 0;
+  localparam int REFUSAL_STALL_LIMIT = 16;
 
   always @(posedge core_clk) begin
     bit pin;
@@ -287,12 +338,14 @@ module ppe_tb;
         if (in_ready === 1'bx || out_valid === 1'bx)
           fail("in_ready or out_valid is unknown");
         if (pin && core_rise_edges == 5 && !test_mode) begin
+          core_ready_cycle = core_cycle;
           if (in_ready !== 1'b1)
             fail("in_ready is not high at the 4th edge after core_rst_n rose");
           else if (in_valid)
             first_edge_transfers++;
         end
         if (pin && core_rise_edges == 1 && test_mode) begin
+          core_ready_cycle = core_cycle;
           if (in_ready !== 1'b1)
             fail("in_ready is not high at the 1st edge after core_rst_n rose in test mode");
           else if (in_valid)
@@ -321,6 +374,19 @@ module ppe_tb;
         end
         if (out_valid && !out_ready)
           stalled_cycles++;
+        if (expect_blocked && (in_ready !== 1'b0 || out_valid !== 1'b1 || in_valid !== 1'b1))
+          fail("the blocked engine moved: in_ready rose, out_valid fell or the offered header went");
+
+        // A disabled engine refuses what it is sent, so in_ready never stays low while out_ready is high.
+        if (watch_refusals && !model.enable && in_valid && !in_ready && out_ready)
+          refusal_stall++;
+        else
+          refusal_stall = 0;
+        if (refusal_stall > refusal_stall_longest)
+          refusal_stall_longest = refusal_stall;
+        if (refusal_stall == REFUSAL_STALL_LIMIT + 1)
+          fail($sformatf("in_ready low for more than %0d cycles with the engine disabled and out_ready high",
+                         REFUSAL_STALL_LIMIT));
       end
       if (core_fall_edges == (test_mode ? 1 : 3) && !pin) begin
         core_reset_acted();
@@ -839,9 +905,14 @@ module ppe_tb;
     drain(200);
   endtask
 
-  // Reset in mid-traffic. Either ordinary messages or a raw entry write are queued ahead of the first
-  // configuration packet, and the first of them goes at the 5th edge after the release.
-  task automatic core_reset_in_traffic(int length, bit raw_first);
+  // Reset in mid-traffic. Ordinary messages, a raw entry write or a raw entry read are queued ahead of the
+  // first configuration packet, and the first of them goes at the 5th edge after the release. The raw read
+  // is of an entry written before the reset, and must find it cleared by the sweep.
+  localparam int FIRST_MESSAGES = 0;
+  localparam int FIRST_RAW_WRITE = 1;
+  localparam int FIRST_RAW_READ = 2;
+
+  task automatic core_reset_in_traffic(int length, int first);
     int resets = core_resets;
     int transfers = first_edge_transfers;
     int set = $urandom_range(0, 255);
@@ -855,10 +926,17 @@ module ppe_tb;
       for (int w = 0; w < WAYS; w++)
         if (model.directory[s][w] != 0 && written.size() < 6)
           written.push_back(4 * s + w);
-    if (raw_first) begin
+    if (first != FIRST_MESSAGES) begin
       feeding = 1'b0;
       wait_sent();
+      if (first == FIRST_RAW_READ) begin
+        send_entry_write(set, 3, entry(pool_tag(3), 4'h2, 24'h000040));
+        send_entry_read(set, 3);
+        drain();
+      end
       offer_hold = 1'b1;
+      if (first == FIRST_RAW_READ)
+        send_entry_read(set, 3);
       send_entry_write(set, 1, value);
       send_entry_read(set, 1);
       send_entry_read(set, 2);
@@ -869,7 +947,7 @@ module ppe_tb;
       begin
         @(negedge core_rst_n);
         feeding = 1'b0;
-        if (!raw_first)
+        if (first == FIRST_MESSAGES)
           repeat (5)
             send(random_message($urandom_range(0, 62)));
         repeat (3)
@@ -962,14 +1040,56 @@ module ppe_tb;
     drain();
   endtask
 
+  // Core reset clears the enable bit. More ordinary messages than the inbound queue and the window hold are
+  // offered from the first edge after the release, ahead of the control packet, with out_ready high. Every
+  // one must come back refused and in order, and then the messages after the control packet must run.
+  task automatic core_reset_refusal_flood(int count);
+    int refused_before;
+    out_ready_percent = 100;
+    feed_mode = FEED_HOME;
+    feeding = 1'b1;
+    cycles($urandom_range(100, 200));
+    fork
+      pulse_core_reset(8, random_offset(core_period));
+      begin
+        @(negedge core_rst_n);
+        feeding = 1'b0;
+        repeat (3)
+          @(posedge core_clk);
+        repeat (count)
+          send(random_message($urandom_range(0, 62)));
+      end
+    join
+    wait_core_ready();
+    refused_before = refused_received;
+    watch_refusals = 1'b1;
+    send_control(1'b1);
+
+    // no dispatch entry yet, so every type starts at address 0
+    repeat (20)
+      send(home_message());
+    send_dispatch_typical();
+    repeat (40)
+      send(home_message());
+    drain();
+    watch_refusals = 1'b0;
+    if (refused_received - refused_before < count)
+      fail($sformatf("only %0d refused headers after a core reset, %0d sent", refused_received - refused_before,
+                     count));
+    $display("refusal flood: %0d refused, in_ready low against out_ready for at most %0d cycles in a row",
+             refused_received - refused_before, refusal_stall_longest);
+  endtask
+
   task automatic run_reset_core();
     time_limit_ns = 45000.0;
     bring_up();
     configure();
     drain();
-    core_reset_in_traffic(10, 1'b0);
-    core_reset_in_traffic(8, 1'b1);
-    core_reset_in_traffic(8, 1'b0);
+    core_reset_in_traffic(10, FIRST_MESSAGES);
+    core_reset_in_traffic(8, FIRST_RAW_WRITE);
+    core_reset_in_traffic(8, FIRST_MESSAGES);
+    core_reset_in_traffic(8, FIRST_RAW_READ);
+    core_reset_refusal_flood(200);
     for (int delay = 0; delay < 24; delay++)
       core_reset_during_message(delay, 8, (delay % 3 == 0) ? 0 : 100);
     core_reset_direct(8, 100, 16);
@@ -1384,7 +1504,7 @@ module ppe_tb;
   endtask
 
   task automatic run_forwarding();
-    time_limit_ns = 70000.0;
+    time_limit_ns = 90000.0;
     bring_up();
     configure();
     drain();
@@ -1418,7 +1538,102 @@ module ppe_tb;
     end
     drain();
     merging_writes();
+    drain_forward_sweep();
+    three_pending_sweep();
+    merge_sweep();
     minimum_headers = 1500;
+  endtask
+
+  task automatic wait_accepted(int items);
+    int start = core_cycle;
+    while (accepted_items < items) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 2000) begin
+        fail("inbound headers not accepted within 2000 cycles");
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [127:0] reader_message();
+    return message(M_READER, 3, $urandom_range(160, 255), pool_tag($urandom_range(0, 5)), transaction++,
+                   random_bits());
+  endfunction
+
+  // A read-modify-write as a handler's last instruction, then the next handler of the set reading the same
+  // entry. Probes ahead of the first handler move it off context 0, and readers of other sets start at each
+  // offset after it, so that in some cases a read holds S2 as the write enters the pending-write buffer.
+  task automatic drain_forward_sweep();
+    int set = 0;
+    for (int lead = 0; lead < CONTEXTS - 1 && lead < 3; lead++)
+      for (int offset = 0; offset < 8; offset++) begin
+        int items = accepted_items + lead + 2;
+        repeat (lead)
+          probe($urandom_range(160, 255), pool_tag(0));
+        send(message(M_COUNT, 1, set, pool_tag(0), transaction++, random_bits()));
+        send(message(M_COUNT, 2, set, pool_tag(0), transaction++, random_bits()));
+        wait_accepted(items);
+        cycles(offset);
+        repeat (CONTEXTS - 1)
+          send(reader_message());
+        drain(400);
+        set++;
+      end
+  endtask
+
+  // Read-modify-writes of three sets granted in consecutive cycles, so that their writes reach S4 in
+  // consecutive cycles, followed at each offset by readers of other sets and by a second read-modify-write
+  // of each set, which must see the first. Probes then read the final entries.
+  task automatic three_pending_sweep();
+    for (int offset = 0; offset < 8; offset++) begin
+      int set = 32 + 3 * offset;
+      int items = accepted_items + 3;
+      for (int k = 0; k < 3; k++)
+        send(message(M_COUNT, 4, set + k, pool_tag(1), transaction++, random_bits()));
+      wait_accepted(items);
+      cycles(offset);
+      send(reader_message());
+      for (int k = 0; k < 3; k++)
+        send(message(M_COUNT, 5, set + k, pool_tag(1), transaction++, random_bits()));
+      repeat (CONTEXTS)
+        send(reader_message());
+      for (int k = 0; k < 3; k++)
+        probe(set + k, pool_tag(1));
+      drain(600);
+    end
+  endtask
+
+  // Two one-instruction stores to way 2 of one set, back to back, among readers of other sets that starve
+  // the drain. The number of readers ahead of the first store and the delay of the second store over the
+  // readers' whole run are swept, so that the second write meets the first pending, draining or drained.
+  // An entry read and a probe that hits way 2 must then see the second store.
+  task automatic merge_sweep();
+    int set = 64;
+    send_code(A_STORE, store_instruction());
+    send_dispatch(M_STORE, A_STORE);
+    drain();
+    for (int lead = 0; lead <= CONTEXTS - 2 && lead < 3; lead++)
+      for (int delay = 0; delay < 32; delay++) begin
+        logic [127:0] second;
+        int items = accepted_items + CONTEXTS - 1;
+        for (int r = 0; r <= CONTEXTS - 2; r++) begin
+          if (r == lead)
+            send(message(M_STORE, 1, set, $urandom, transaction++, random_bits()));
+          if (r < CONTEXTS - 2)
+            send(reader_message());
+        end
+        wait_accepted(items);
+        cycles(delay);
+
+        // the stored entry's tag is the low 28 header bits, and bits [31:28] give a valid state
+        second = message(M_STORE, 2, set, $urandom, transaction++, random_bits());
+        second[31:28] = 4'($urandom_range(1, 15));
+        send(second);
+        send_entry_read(set, 2);
+        probe(set, int'(second[27:0]));
+        drain(400);
+        set++;
+      end
   endtask
 
   // One context writes a way twice in consecutive instructions, right after another context's single
@@ -1466,7 +1681,8 @@ module ppe_tb;
     feed_mode = FEED_HOME;
     out_ready_percent = 0;
     feeding = 1'b1;
-    cycles(3000);
+    cycles(1000);
+    hold_blocked(1000);
     low = in_ready_low_cycles;
     if (low < 1000)
       fail($sformatf("in_ready was low for only %0d cycles with the egress blocked", low));
@@ -1489,7 +1705,67 @@ module ppe_tb;
     feeding = 1'b0;
     out_ready_percent = 100;
     drain();
+    ordered_pairs(32, 30);
+    ordered_pairs(32, -1);
+    if (pairs_checked != 64)
+      fail($sformatf("%0d of 64 pairs to one set were checked for order", pairs_checked));
     minimum_headers = int'(6400.0 / stated_cycles());
+  endtask
+
+  // Once out_ready has been low long enough to fill the egress queue, the inbound queue and the window,
+  // in_ready stays low with a header offered for the given number of cycles. That header is the next one
+  // taken after out_ready rises.
+  task automatic hold_blocked(int length);
+    int low_run = 0;
+    int start = core_cycle;
+    int items;
+    logic [127:0] offered;
+    while (low_run < 200) begin
+      @(posedge core_clk);
+      low_run = in_ready ? 0 : low_run + 1;
+      if (core_cycle - start > 5000) begin
+        fail("in_ready did not stay low with out_ready low");
+        return;
+      end
+    end
+    expect_blocked = 1'b1;
+    offered = in_header;
+    items = accepted_items;
+    cycles(length);
+    expect_blocked = 1'b0;
+    if (accepted_items != items)
+      fail("a header was accepted while the engine was blocked");
+    out_ready_percent = 100;
+    start = core_cycle;
+    while (accepted_items == items) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 100) begin
+        fail("the offered header was not taken within 100 cycles of out_ready rising");
+        return;
+      end
+    end
+    if (last_accepted != offered)
+      fail($sformatf("%s was taken after the block, not the header offered during it", describe(last_accepted)));
+  endtask
+
+  // Pairs of messages to one set offered back to back under random out_ready. The first is an exclusive
+  // read of a shared line, which pushes an invalidation and a grant. The second is a shared read of a line
+  // that misses the full set and evicts the first line, pushing an eviction and a grant.
+  task automatic ordered_pairs(int count, int ready_percent);
+    for (int k = 0; k < count; k++)
+      for (int w = 0; w < 4; w++)
+        send_entry_write(100 + k, w, entry(pool_tag(w), 4'h1, 24'h000006 << w));
+    drain();
+    out_ready_percent = ready_percent;
+    pair_tracking = 1'b1;
+    for (int k = 0; k < count; k++) begin
+      send(message(M_READ_EXCLUSIVE, 0, 100 + k, pool_tag(0), transaction++, random_bits()));
+      send(message(M_READ_SHARED, 1, 100 + k, pool_tag(4), transaction++, random_bits()));
+    end
+    wait_sent();
+    pair_tracking = 1'b0;
+    drain();
+    out_ready_percent = 100;
   endtask
 
   task automatic run_alu();
