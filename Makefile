@@ -15,8 +15,9 @@ SYNTH_SETTINGS = VT_FLAVOURS MACROS DONT_USE_CELLS SYNTH_CLOCK_PERIOD ABC_SCRIPT
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT DIE_WIDTH CORE_MARGIN SYNTH_TO_PLACE_GROWTH MACRO_HALO \
   RING_BAND_HEIGHT RING_BAND_DENSITY
 PLACE_SETTINGS = CORNERS PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC
+CTS_SETTINGS = CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TRUNK_BUFFER HOLD_MARGIN
 
-.PHONY: all synth floorplan gplace place report image doc-image ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci clean-flow
+.PHONY: all synth floorplan gplace place cts report report-cts image doc-image ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci clean-flow
 all: place
 
 $(LOGS):
@@ -51,13 +52,28 @@ place: gplace
 	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS)) \
 	  --outputs $(FLOW_BUILD)/3_place.odb -- $(OPENROAD) flow/place.tcl
 
+# CLOCK TREES
+cts: place
+	$(STAMP) $(FLOW_BUILD)/4_cts.stamp --log $(LOGS)/4_cts.log \
+	  --inputs $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/scan.tcl flow/cts.tcl $(SDC_FILES) \
+	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)) \
+	  --outputs $(FLOW_BUILD)/4_cts.odb -- $(OPENROAD) flow/cts.tcl
+
 # REPORTS
-report: place
+define report_stage
 	for mode in func shift; do \
-	  REPORT_STAGE=3_place REPORT_MODE=$$mode $(OPENROAD) flow/report.tcl > $(LOGS)/3_place_report_$$mode.log 2>&1 \
-	    || { tail -20 $(LOGS)/3_place_report_$$mode.log; exit 1; }; \
-	  cat $(FLOW_BUILD)/reports/3_place_$$mode.txt; \
+	  REPORT_STAGE=$(1) REPORT_MODE=$$mode $(OPENROAD) flow/report.tcl > $(LOGS)/$(1)_report_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(1)_report_$$mode.log; exit 1; }; \
+	  cat $(FLOW_BUILD)/reports/$(1)_$$mode.txt; \
 	done
+endef
+
+report: place
+	$(call report_stage,3_place)
+
+report-cts: cts
+	$(call report_stage,4_cts)
+	@cat $(FLOW_BUILD)/reports/4_cts_clocks.txt
 
 image: place
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=3_place $(OPENROAD) flow/image.tcl > $(LOGS)/3_place_image.log 2>&1 \

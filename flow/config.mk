@@ -48,3 +48,14 @@ export SCAN_CHAINS_FABRIC = 2
 # PLACEMENT
 export PLACE_DENSITY ?= 0.62
 export TIMING_DRIVEN ?= 1
+
+# CLOCK TREE
+# Clock buffers are RVT like the flops, and the trees run on M5, whose resistance is about a third of the
+# platform's default clock wire.
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+# Hold is repaired 10 ps past zero at both corners, for the difference between the flow's estimate and
+# sign-off's extraction.
+export HOLD_MARGIN = 10

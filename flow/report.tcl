@@ -2,8 +2,12 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
-load_stage $build_dir/$stage.odb slow
-read_mode $mode
+
+# From the clock tree on, clocks are propagated and hold is reported at the fast corner as well.
+set tree_built [expr {[string index $stage 0] >= 4}]
+load_stage $build_dir/$stage.odb [expr {$tree_built ? $::env(CORNERS) : "slow"}]
+read_mode $mode $tree_built
+if {$tree_built} { set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER) }
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,6 +29,16 @@ foreach clock {core_clk fabric_clk} {
   }
   puts $out [format "setup %-10s %-6s WNS %8.1f ps  TNS %10.1f ps  failing %d of %d endpoints" \
     $clock $mode $worst $total $failing [llength $paths]]
+}
+
+# HOLD BY CLOCK
+if {$tree_built} {
+  foreach clock {core_clk fabric_clk} {
+    set paths [find_timing_paths -path_group $clock -path_delay min -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0]
+    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+    puts $out [format "hold  %-10s %-6s WNS %8.1f ps  failing %d endpoints" $clock $mode $worst [llength $paths]]
+  }
 }
 
 # SIZE
