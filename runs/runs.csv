@@ -12,3 +12,5 @@ synth_generic_abc,4a34231,synth,-650.9,n/a,n/a,n/a,n/a,n/a,32818,n/a,n/a,as synt
 contexts_4,4a34231,place,-29.5,-966.4,161.2,n/a,n/a,n/a,36867,53.0,5725,CONTEXTS 4 in a copy of the package; die 192.24 x 129.60 um; SLVT 5.7 %; leakage 0.253 mW
 contexts_5,4a34231,place,-12.9,-95.3,190.2,n/a,n/a,n/a,39646,53.0,6261,CONTEXTS 5 in a copy of the package; die 196.02 x 132.30 um; SLVT 4.7 %; leakage 0.247 mW
 contexts_6,4a34231,place,-7.2,-105.8,300.9,n/a,n/a,n/a,41858,52.6,6743,CONTEXTS 6 in a copy of the package; die 200.34 x 135.00 um; SLVT 1.9 %; leakage 0.185 mW; chosen
+main_6,898e205,place,-7.2,-105.8,300.9,n/a,n/a,n/a,41858,52.6,6743,CONTEXTS 6 in rtl; identical to contexts_6; shift WNS +6284.5 core and +6399.9 fabric; early sign-off PARTIAL with nothing failing
+main_6_cts,a557714,cts,-46.5,-1029.3,290.3,-122.2,n/a,n/a,53566,57.3,7930,clock trees and setup and hold repair at both corners; 364 hold endpoints left (RSZ-0064); 9415 hold buffers; core insertion 431 to 736 ps at SS; ranks within 2.2 ps of their mean
