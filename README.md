@@ -26,7 +26,7 @@ ideal clocks. SRAM timing rests on typical-only views and is an estimate.
 | Core clock setup, func | WNS >= 0 at sign-off | -7.2 ps (TNS -105.8 ps, 35 endpoints) | placement, `make report` |
 | Fabric clock setup, func | WNS >= 0 at sign-off | +300.9 ps | placement, `make report` |
 | Setup, shift | WNS >= 0 | +6,284.5 ps core, +6,399.9 ps fabric | placement, `make report` |
-| Hold, both modes, SS and FF | >= 0 | not measured (no clock tree yet) | |
+| Hold, both modes, SS and FF | >= 0 | -122.2 ps core_clk, 364 endpoints, after the first clock tree (fabric met) | `runs/clock_tree_trial.rst`, commit `a557714` |
 | Throughput at 6 contexts | one message per 8 cycles | 8.000 cycles per message | bench `test=workload`, commit `e3ff5bb` |
 | SLVT share | at most 25 % of instances | 1.9 % (800 of 41,858) | placement |
 | Leakage at SS (plan's budget) | at most 0.3 mW | 0.185 mW standard cells | placement |
@@ -37,9 +37,11 @@ ideal clocks. SRAM timing rests on typical-only views and is an estimate.
 | No SRAM enabled in an idle cycle | none | no assertion failure in any bench run (RTL) | bench, all runs |
 | Static IR drop | at most 3 % at 1.25 x full load | not measured | |
 
-Six contexts is the largest count that the requirements allow and the one nearest 50,000 instances. The
-count grows by about 2,200 instances a context at placement, and the clock trees and hold buffers are still
-to come (`runs/trial_placement.rst`).
+Six contexts is the largest count that the requirements allow and the one nearest 50,000 placed instances.
+The count grows by about 2,500 instances a context at placement (`runs/trial_placement.rst`). The first clock
+tree took it to 53,566, mostly hold buffers behind a badly balanced tree, so the choice is checked again once
+the tree is built properly. That first tree ended at -46.5 ps setup and -122.2 ps hold on `core_clk`
+(`runs/clock_tree_trial.rst`), and the figures in the table above are still those of placement.
 
 ## Closed and open
 
@@ -53,7 +55,11 @@ Closed:
 - `CONTEXTS` sized from trial placements (see `runs/trial_placement.rst`).
 
 Open:
-- Clock trees, hold repair, routing, fill, GDS and the hand-off views.
+- Clock trees and hold repair: `make cts` builds both trees (fabric ranks within 2.2 ps of their mean) but
+  `core_clk` misses setup by 46.5 ps and hold by 122.2 ps after repair. The tree builder balances registers
+  against the deepest gated branch with delay chains, and the SRAM clock pins hang on leaves of the wrong
+  latency.
+- Routing, fill, GDS and the hand-off views.
 - A whole sign-off run, the power ratios, IR drop and the project's own sign-off scripts (scan shift
   simulation, four-state reset simulation, clock slew and skew).
 - The RTL is not frozen yet.
