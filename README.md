@@ -8,7 +8,7 @@ to east on its own 1 GHz clock. The block is flat, in ASAP7, at 800 MHz, with te
 
 ![Placed block](doc/images/ppe_placed.png)
 
-The picture is the placed block (`make image`, then downscaled), before the clock tree: microcode banks
+The picture is the placed block (`make doc-image`), before the clock tree: microcode banks
 north-west, inbound queue north centre, directory ways north-east, egress queue south centre and the ring
 ranks in the south band.
 
