@@ -17,7 +17,7 @@ whole sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from commit `898e205` (run `contexts_6` of `runs/runs.csv`, the main build at six contexts) unless a row names another. Placement figures are at SS (0.63 V, 100 C)
+Figures come from commit `898e205` (run `contexts_6` in the table of runs, the main build at six contexts) unless a row names another. Placement figures are at SS (0.63 V, 100 C)
 with scan flops, clock gates, 5 % OCV and the specification's uncertainty, before the clock tree, with
 ideal clocks. SRAM timing rests on typical-only views and is an estimate.
 
@@ -26,7 +26,7 @@ ideal clocks. SRAM timing rests on typical-only views and is an estimate.
 | Core clock setup, func | WNS >= 0 at sign-off | -7.2 ps (TNS -105.8 ps, 35 endpoints) | placement, `make report` |
 | Fabric clock setup, func | WNS >= 0 at sign-off | +300.9 ps | placement, `make report` |
 | Setup, shift | WNS >= 0 | +6,284.5 ps core, +6,399.9 ps fabric | placement, `make report` |
-| Hold, both modes, SS and FF | >= 0 | -122.2 ps core_clk, 364 endpoints, after the first clock tree (fabric met) | `runs/clock_tree_trial.rst`, commit `a557714` |
+| Hold, both modes, SS and FF | >= 0 | -122.2 ps core_clk, 364 endpoints, after the first clock tree (fabric met) | run record *First clock tree at six contexts*, commit `a557714` |
 | Throughput at 6 contexts | one message per 8 cycles | 8.000 cycles per message | bench `test=workload`, commit `e3ff5bb` |
 | SLVT share | at most 25 % of instances | 1.9 % (800 of 41,858) | placement |
 | Leakage at SS (plan's budget) | at most 0.3 mW | 0.185 mW standard cells | placement |
@@ -38,10 +38,10 @@ ideal clocks. SRAM timing rests on typical-only views and is an estimate.
 | Static IR drop | at most 3 % at 1.25 x full load | not measured | |
 
 Six contexts is the largest count that the requirements allow and the one nearest 50,000 placed instances.
-The count grows by about 2,500 instances a context at placement (`runs/trial_placement.rst`). The first clock
+The count grows by about 2,500 instances a context at placement (run record *Trial placements and the context count*). The first clock
 tree took it to 53,566, mostly hold buffers behind a badly balanced tree, so the choice is checked again once
 the tree is built properly. That first tree ended at -46.5 ps setup and -122.2 ps hold on `core_clk`
-(`runs/clock_tree_trial.rst`), and the figures in the table above are still those of placement.
+(run record *First clock tree at six contexts*), and the figures in the table above are still those of placement.
 
 ## Closed and open
 
@@ -52,7 +52,7 @@ Closed:
 - RTL of every unit, at full size, and a self-checking testbench of twelve runs. All runs pass, and
   mutants and coverage pass (see `runs/`).
 - Constraints by mode, clock and interface, and the flow through placement with scan insertion.
-- `CONTEXTS` sized from trial placements (see `runs/trial_placement.rst`).
+- `CONTEXTS` sized from trial placements (run record *Trial placements and the context count*).
 
 Open:
 - Clock trees and hold repair: `make cts` builds both trees (fabric ranks within 2.2 ps of their mean) but
