@@ -37,16 +37,18 @@ foreach inst [$block getInsts] {
 set placed_estimate [expr {($cell_area + $scan_growth) * $::env(SYNTH_TO_PLACE_GROWTH)}]
 
 set margin $::env(CORE_MARGIN)
-set aspect $::env(CORE_ASPECT)
+set aspect $::env(DIE_ASPECT)
 if {$::env(DIE_WIDTH) ne ""} {
-  set die_width $::env(DIE_WIDTH)
+  set die_height [expr {$::env(DIE_WIDTH) / $aspect}]
 } else {
+  # The die is width by height at the aspect, and the core lies a margin inside it on every side.
   set core_area [expr {($placed_estimate + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-  set die_width [expr {sqrt($core_area * $aspect) + 2 * $margin}]
+  set sum [expr {2 * $margin * (1 + $aspect)}]
+  set die_height [expr {($sum + sqrt($sum * $sum - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
 }
-# Die sides are multiples of 0.54 um, two rows and ten sites.
-set die_width [expr {0.54 * round($die_width / 0.54)}]
-set die_height [expr {0.54 * round(($die_width - 2 * $margin) / $aspect / 0.54) + 2 * $margin}]
+# The die height is a multiple of 1.08 um (four rows), so that a 1.5:1 width lands on the 54 nm site grid.
+set die_height [expr {1.08 * round($die_height / 1.08)}]
+set die_width [expr {$die_height * $aspect}]
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 set estimate [expr {100.0 * ($placed_estimate + $macro_area) / ($core_width * $core_height)}]

@@ -53,7 +53,7 @@ def check_settings(settings):
           f"routing: signals may reach {top}, the limit is M7")
     check(float(settings["CORE_UTILIZATION"]) == 53.0,
           f"outline: the flow targets {settings['CORE_UTILIZATION']} % utilization, the specification 53 %")
-    check(float(settings["CORE_ASPECT"]) == 1.5, f"outline: aspect {settings['CORE_ASPECT']}, expected 1.5")
+    check(float(settings["DIE_ASPECT"]) == 1.5, f"outline: aspect {settings['DIE_ASPECT']}, expected 1.5")
     check(float(settings["RING_BAND_HEIGHT"]) >= 30.0,
           f"ring band: {settings['RING_BAND_HEIGHT']} um high, the floorplan needs 30")
     check(float(settings["MACRO_HALO"]) >= 2.0, f"macros: halo {settings['MACRO_HALO']} um, at least 2 needed")
@@ -66,7 +66,9 @@ def check_outline(block, dbu, settings, utilization_window):
     die = box_um(block.getDieArea(), dbu)
     core = box_um(block.getCoreArea(), dbu)
     width, height = core[2] - core[0], core[3] - core[1]
-    check(abs(width / height - 1.5) < 0.02, f"outline: core {width:.2f} x {height:.2f} um is not 1.5:1")
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    check(abs(die_width / die_height - 1.5) < 1e-3,
+          f"outline: die {die_width:.2f} x {die_height:.2f} um is not 1.5:1 with the long side west to east")
 
     cells = macros = 0.0
     for inst in block.getInsts():
@@ -330,7 +332,7 @@ def main():
     parser.add_argument("--legal", action="store_true", help="the cells are legalised: hold them to the halos too")
     arguments = parser.parse_args()
 
-    names = ["MAX_ROUTING_LAYER", "CORE_UTILIZATION", "CORE_ASPECT", "RING_BAND_HEIGHT", "MACRO_HALO",
+    names = ["MAX_ROUTING_LAYER", "CORE_UTILIZATION", "DIE_ASPECT", "RING_BAND_HEIGHT", "MACRO_HALO",
              "SCAN_CHAINS_CORE", "SCAN_CHAINS_FABRIC"]
     settings = {name: os.environ.get(name) for name in names}
     settings.update(dict(item.split("=", 1) for item in arguments.setting))
