@@ -137,3 +137,4 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 -include formal/model.mk
+-include checks/sim.mk
