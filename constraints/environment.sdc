@@ -1,6 +1,9 @@
 # LOADS AND DRIVERS
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, since write_timing_model would count it into every arc.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95
