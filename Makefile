@@ -138,3 +138,4 @@ clean-flow:
 
 -include formal/model.mk
 -include checks/sim.mk
+-include checks/views.mk
