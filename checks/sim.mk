@@ -5,7 +5,7 @@ FLOW_BUILD ?= build/flow
 PYTHON ?= python3
 CHECKS_SIM = build/checks_sim
 FINAL_ODB ?= $(FLOW_BUILD)/final/ppe.odb
-FINAL_NETLIST ?= $(if $(filter command line,$(origin FINAL_ODB)),,$(wildcard $(FLOW_BUILD)/final/ppe.v))
+FINAL_NETLIST ?= $(if $(filter-out file undefined,$(origin FINAL_ODB)),,$(wildcard $(FLOW_BUILD)/final/ppe.v))
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
 NETLIST_SOURCE = $(if $(FINAL_NETLIST),--netlist $(FINAL_NETLIST),--odb $(FINAL_ODB))
 
@@ -38,10 +38,11 @@ reset-sim-fails:
 	$(call expect_failure,$(PYTHON) scripts/reset_xcheck.py $(NETLIST_SOURCE) \
 	  --cut tests/cases/reset_cut_out_full.txt --work $(CHECKS_SIM)/reset_cut,reset_cut,reset_xcheck,reset_cut_out_full.txt)
 
-# The duty of each macro in the workload goes to build/checks_sim/sram_duty.tsv for the power figures.
+# The bench runs on the RTL and the netlist, and the duty of each macro in the workload goes to
+# build/checks_sim/sram_duty.tsv for the power figures.
 sram-idle:
 	@mkdir -p $(CHECKS_SIM)
-	$(PYTHON) scripts/sram_activity.py --work $(CHECKS_SIM)/sram --duty $(CHECKS_SIM)/sram_duty.tsv
+	$(PYTHON) scripts/sram_activity.py $(NETLIST_SOURCE) --work $(CHECKS_SIM)/sram --duty $(CHECKS_SIM)/sram_duty.tsv
 
 sram-idle-fails:
 	$(call expect_failure,$(PYTHON) scripts/sram_activity.py --work $(CHECKS_SIM)/sram --runs $(CHECKS_SIM)/sram_injected \

@@ -243,6 +243,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, ValueError, RuntimeError, KeyError) as error:
+    except (OSError, ValueError, RuntimeError, KeyError, subprocess.TimeoutExpired) as error:
         print(f"FAIL reset-sim could not run: {error}")
         sys.exit(1)

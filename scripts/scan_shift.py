@@ -75,6 +75,7 @@ class Netlist:
 
 
 # CELL MODELS
+# Cell functions are the same at every corner, so the typical files serve.
 def liberty_files(platform):
     files = []
     for group in LIBERTY_GROUPS:
@@ -186,17 +187,23 @@ def write_cell_models(netlist, platform, macro_models, out_dir):
     return [liberty_models, own_models] + list(macro_models), outputs
 
 
+# TOOLS
 def write_netlist(odb, out_path):
-    """Write the database's netlist with OpenROAD, without power pins."""
+    """Write the database's netlist with OpenROAD, without power pins, keeping an unchanged file as it was."""
     if not os.path.isfile(odb):
         raise FileNotFoundError(f"no database {odb}")
+    fresh = out_path + ".new"
     script = out_path + ".tcl"
     with open(script, "w") as handle:
-        handle.write(f"read_db {odb}\nwrite_verilog {out_path}\n")
+        handle.write(f"read_db {odb}\nwrite_verilog {fresh}\n")
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", script],
                             capture_output=True, text=True)
-    if result.returncode != 0 or not os.path.isfile(out_path):
+    if result.returncode != 0 or not os.path.isfile(fresh):
         raise RuntimeError(f"openroad write_verilog failed:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+    if os.path.isfile(out_path) and open(out_path).read() == open(fresh).read():
+        os.remove(fresh)
+    else:
+        os.replace(fresh, out_path)
     return out_path
 
 
@@ -204,14 +211,15 @@ def escaped(net):
     return net if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", net) else "\\" + net + " "
 
 
-def compile_and_run(sources, top, work_dir, plusargs, log_path, defines=()):
+def compile_and_run(sources, top, work_dir, plusargs, log_path):
     program = os.path.join(work_dir, top + ".vvp")
-    command = ["iverilog", "-g2005-sv", "-o", program, "-s", top] + [f"-D{define}" for define in defines] + sources
+    command = ["iverilog", "-g2005-sv", "-o", program, "-s", top] + sources
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError(f"iverilog failed:\n{result.stdout[-3000:]}{result.stderr[-3000:]}")
     with open(log_path, "w") as log:
-        result = subprocess.run(["vvp", "-n", program] + plusargs, stdout=log, stderr=subprocess.STDOUT)
+        result = subprocess.run(["vvp", "-n", program] + plusargs, stdout=log, stderr=subprocess.STDOUT,
+                                timeout=1800)
     if result.returncode != 0:
         raise RuntimeError(f"vvp ended with status {result.returncode}, see {log_path}")
     return log_path
@@ -485,6 +493,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, ValueError, RuntimeError, KeyError) as error:
+    except (OSError, ValueError, RuntimeError, KeyError, subprocess.TimeoutExpired) as error:
         print(f"FAIL scan-sim could not run: {error}")
         sys.exit(1)

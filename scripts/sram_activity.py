@@ -9,7 +9,7 @@ import subprocess
 import sys
 import time
 
-from scan_shift import clock_gate_cells, clock_gate_model, liberty_files
+from scan_shift import Netlist, clock_gate_cells, clock_gate_model, liberty_files, write_cell_models, write_netlist
 
 # Power of one macro enabled in every cycle and when disabled, from the specification's section
 # SRAM power.
@@ -59,38 +59,49 @@ def read_taps(harness):
     return taps
 
 
-def build(design, harness, work, platform, models, jobs):
-    clock_gates = os.path.join(work, "clock_gates.v")
+def write_clock_gates(platform, work):
+    path = os.path.join(work, "clock_gates.v")
     text = "".join(clock_gate_model(name, roles) for name, roles in clock_gate_cells(liberty_files(platform)).items())
-    if not os.path.isfile(clock_gates) or open(clock_gates).read() != text:
-        with open(clock_gates, "w") as handle:
+    if not os.path.isfile(path) or open(path).read() != text:
+        with open(path, "w") as handle:
             handle.write(text)
-    bench = json.load(open(design))["bench"]
-    files = [os.path.join(os.path.dirname(design) or ".", path) for path in json.load(open(design))["files"]]
-    sources = files + models + [clock_gates] + bench["files"] + [harness]
+    return path
 
+
+# The netlist is flat, so each tap names its macro by the escaped instance name.
+def netlist_wrapper(harness, out_path):
+    text = re.sub(r"bench\.dut\.(\S+)\.(\w+)\s*;", lambda match: f"bench.dut.\\{match.group(1)} .{match.group(2)};",
+                  open(harness).read())
+    if not os.path.isfile(out_path) or open(out_path).read() != text:
+        with open(out_path, "w") as handle:
+            handle.write(text)
+    return out_path
+
+
+def verilate(sources, work, jobs, timescale):
     # Only the wrapper's own wires are traced, which keeps the workload's dump to a few megabytes.
     command = ["verilator", "--binary", "--timing", "--trace", "--trace-depth", "1", "--no-trace-params",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", bench.get("timescale", "1ns/1ps"),
-               "-j", str(jobs), "--top-module", "sram_activity_top", "-Mdir", os.path.join(work, "obj"),
-               "-o", "sram_activity"] + sources
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", timescale, "-j", str(jobs),
+               "--top-module", "sram_activity_top", "-Mdir", os.path.join(work, "obj"), "-o", "sram_activity"]
+    command += sources
     binary = os.path.join(work, "obj", "sram_activity")
     recorded = os.path.join(work, "obj", "command.txt")
 
     # Runs started together share one build.
+    os.makedirs(work, exist_ok=True)
     with open(os.path.join(work, "build.lock"), "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
         newest = max(os.path.getmtime(path) for path in sources)
         if os.path.isfile(binary) and os.path.getmtime(binary) > newest and os.path.isfile(recorded) \
                 and open(recorded).read() == " ".join(command):
-            return binary, clock_gates
+            return binary
         with open(os.path.join(work, "build.log"), "w") as log:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
         if result.returncode != 0 or not os.path.isfile(binary):
             raise RuntimeError(f"verilator failed, see {os.path.join(work, 'build.log')}")
         with open(recorded, "w") as handle:
             handle.write(" ".join(command))
-    return binary, clock_gates
+    return binary
 
 
 def run_bench(binary, test, work, window):
@@ -236,33 +247,49 @@ def duty(dump, start_ns, end_ns, macros):
     return rows
 
 
+def print_duty(level, rows):
+    print(f"{level} duty in the workload window, {rows[0][2]} core cycles")
+    print(f"  {'instance':<40}  {'macro':<18}  {'read':>6}  {'write':>6}  {'duty':>6}  {'mW':>6}")
+    for path, macro, total, reads, writes, count, fraction, power in rows:
+        print(f"  {path:<40}  {macro:<18}  {reads / total:>6.3f}  {writes / total:>6.3f}  {fraction:>6.3f}  "
+              f"{power:>6.3f}")
+    print(f"  {len(rows)} macros together {sum(row[7] for row in rows):.3f} mW")
+
+
 def main():
     parser = argparse.ArgumentParser(description="SRAM enables in the idle run and their duty in the workload run.")
+    netlist_source = parser.add_mutually_exclusive_group()
+    netlist_source.add_argument("--odb", help="also simulate the netlist that OpenROAD writes from this database")
+    netlist_source.add_argument("--netlist", help="also simulate this netlist")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--harness", default="tb/checks/sram_activity_top.sv")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     parser.add_argument("--models", nargs="+", default=sorted(glob.glob("models/*.v")))
-    parser.add_argument("--inject", help="case file of enable pulses added to the idle dump")
+    parser.add_argument("--inject", help="case file of enable pulses added to the idle dumps")
     parser.add_argument("--idle-only", action="store_true", help="skip the workload run and its duty")
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--work", default="build/checks_sim/sram", help="folder of the Verilator build")
-    parser.add_argument("--runs", help="folder of the runs' logs and dumps, by default the build's")
+    parser.add_argument("--work", default="build/checks_sim/sram", help="folder of the Verilator builds")
+    parser.add_argument("--runs", help="folder of the runs' logs and dumps, by default the builds'")
     parser.add_argument("--duty", default="build/checks_sim/sram_duty.tsv")
     arguments = parser.parse_args()
 
     runs = arguments.runs or arguments.work
-    os.makedirs(arguments.work, exist_ok=True)
-    os.makedirs(runs, exist_ok=True)
     started = time.time()
-    binary, clock_gates = build(arguments.design, arguments.harness, arguments.work, arguments.platform,
-                                arguments.models, arguments.jobs)
+    design = json.load(open(arguments.design))
+    root = os.path.dirname(arguments.design) or "."
+    rtl_files = [os.path.join(root, path) for path in design["files"]]
+    bench_files = [os.path.join(root, path) for path in design["bench"]["files"]]
+    timescale = design["bench"].get("timescale", "1ns/1ps")
+    os.makedirs(arguments.work, exist_ok=True)
+    clock_gates = write_clock_gates(arguments.platform, arguments.work)
 
     # Every macro of the RTL must have its enables traced.
     failures = []
     taps = read_taps(arguments.harness)
     macros = {}
-    for path, macro in macro_instances(arguments.design, clock_gates, arguments.models):
+    instances = macro_instances(arguments.design, clock_gates, arguments.models)
+    for path, macro in instances:
         prefixes = {name.rsplit("_", 1)[0] for name, (tapped, pin) in taps.items() if tapped == path}
         pins = {pin for name, (tapped, pin) in taps.items() if tapped == path}
         if len(prefixes) != 1 or pins != set(ENABLE_PINS[macro]):
@@ -273,33 +300,58 @@ def main():
     if not macros:
         failures.append("no SRAM macro found in the RTL")
 
+    # BUILDS
+    levels = [("rtl", verilate(rtl_files + arguments.models + [clock_gates] + bench_files + [arguments.harness],
+                               os.path.join(arguments.work, "rtl"), arguments.jobs, timescale))]
+    if arguments.odb or arguments.netlist:
+        work = os.path.join(arguments.work, "netlist")
+        os.makedirs(work, exist_ok=True)
+        netlist_path = arguments.netlist or write_netlist(arguments.odb, os.path.join(work, "ppe.v"))
+        netlist = Netlist(netlist_path)
+        placed = sorted((name, cell) for name, (cell, pins) in netlist.instances.items() if cell in ENABLE_PINS)
+        if placed != sorted(instances):
+            failures.append(f"the netlist's macros {placed} differ from the RTL's {sorted(instances)}")
+        cell_sources, _ = write_cell_models(netlist, arguments.platform, arguments.models, work)
+        packages = [path for path in rtl_files if re.search(r"^\s*package\s", open(path).read(), re.M)]
+        wrapper = netlist_wrapper(arguments.harness, os.path.join(work, "sram_activity_top.sv"))
+        levels.append(("netlist", verilate(packages + [netlist_path] + cell_sources + bench_files + [wrapper],
+                                           work, arguments.jobs, timescale)))
+
     # IDLE WINDOW
-    dump, start_ns, end_ns = run_bench(binary, "idle", runs, "idle")
-    if arguments.inject:
-        dump = inject(dump, start_ns, arguments.inject, os.path.join(runs, "idle_injected.vcd"))
-    idle_failures, cycles = idle_check(dump, start_ns, end_ns, macros)
-    failures += idle_failures
-    print(f"idle window {start_ns:.3f} to {end_ns:.3f} ns, {cycles} core cycles, {len(macros)} macros, "
-          f"{'no enable' if not idle_failures else 'FAIL'} ({dump})")
+    for level, binary in levels:
+        level_runs = os.path.join(runs, level)
+        os.makedirs(level_runs, exist_ok=True)
+        dump, start_ns, end_ns = run_bench(binary, "idle", level_runs, "idle")
+        if arguments.inject:
+            dump = inject(dump, start_ns, arguments.inject, os.path.join(level_runs, "idle_injected.vcd"))
+        idle_failures, cycles = idle_check(dump, start_ns, end_ns, macros)
+        failures += [f"{level}: {failure}" for failure in idle_failures]
+        print(f"{level} idle window {start_ns:.3f} to {end_ns:.3f} ns, {cycles} core cycles, {len(macros)} macros, "
+              f"{'none enabled' if not idle_failures else 'FAIL'}")
 
     # WORKLOAD DUTY
+    # The RTL's duty goes to the table, and the netlist's must match it cycle for cycle.
     if not arguments.idle_only:
-        dump, start_ns, end_ns = run_bench(binary, "workload", runs, "workload")
-        rows = duty(dump, start_ns, end_ns, macros)
+        duties = {}
+        for level, binary in levels:
+            dump, start_ns, end_ns = run_bench(binary, "workload", os.path.join(runs, level), "workload")
+            duties[level] = duty(dump, start_ns, end_ns, macros)
+            print_duty(level, duties[level])
         with open(arguments.duty, "w") as handle:
             handle.write("instance\tmacro\tcycles\tread_cycles\twrite_cycles\tenabled_cycles\tduty\tpower_mw\n")
-            for path, macro, total, reads, writes, count, fraction, power in rows:
+            for path, macro, total, reads, writes, count, fraction, power in duties["rtl"]:
                 handle.write(f"{path}\t{macro}\t{total}\t{reads}\t{writes}\t{count}\t{fraction:.4f}\t{power:.3f}\n")
-        print(f"workload window {start_ns:.3f} to {end_ns:.3f} ns, {rows[0][2]} core cycles, duty in {arguments.duty}")
-        print(f"{'instance':<40}  {'macro':<18}  {'read':>6}  {'write':>6}  {'duty':>6}  {'mW':>6}")
-        for path, macro, total, reads, writes, count, fraction, power in rows:
-            print(f"{path:<40}  {macro:<18}  {reads / total:>6.3f}  {writes / total:>6.3f}  {fraction:>6.3f}  "
-                  f"{power:>6.3f}")
-        print(f"{len(rows)} macros together {sum(row[7] for row in rows):.3f} mW")
+        print(f"duty written to {arguments.duty}")
+        if "netlist" in duties:
+            for rtl_row, netlist_row in zip(duties["rtl"], duties["netlist"]):
+                if rtl_row[2:6] != netlist_row[2:6]:
+                    failures.append(f"netlist: {rtl_row[0]} has {netlist_row[5]} enabled cycles in the workload "
+                                    f"window, the RTL {rtl_row[5]}")
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"sram-idle {'PASS' if not failures else 'FAIL'}: {time.time() - started:.0f} s")
+    print(f"sram-idle {'PASS' if not failures else 'FAIL'}: {' and '.join(level for level, binary in levels)}, "
+          f"{time.time() - started:.0f} s")
     return 1 if failures else 0
 
 
