@@ -20,7 +20,6 @@ DISABLED_MW = 0.1
 ENABLE_PINS = {"fakeram_256x128": ("ce_in", "we_in"), "fakeram_256x64": ("ce_in", "we_in"),
                "fakeregfile_128x64": ("ren_in", "wen_in")}
 PIN_SUFFIX = {"ce_in": "ce", "we_in": "we", "ren_in": "ren", "wen_in": "wen"}
-PORTS = ("core_clk", "core_rst_n", "in_valid", "in_ready", "out_valid", "out_ready")
 
 
 # BUILD
@@ -126,7 +125,6 @@ def run_bench(binary, test, work, window):
 def read_vcd(path):
     """Return the names behind each code, the scale in ps and the blocks of (time, changes)."""
     names = {}
-    scale = 1
     blocks = []
     text = open(path).read()
     header, _, body = text.partition("$enddefinitions")
