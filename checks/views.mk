@@ -92,9 +92,11 @@ $(LAYOUT_CHECKS_DIR)/SS_%.tsv: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef 
 $(LAYOUT_CHECKS_DIR)/FF_%.tsv: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_NAME)_FF.spef $(ARRIVALS_TCL) $(LAYOUT_SDC)
 	$(call run_arrivals,$(FINAL_ODB),$(VIEWS_DIR)/$(DESIGN_NAME)_FF.spef,$@)
 
+LAYOUT_OUTLINE ?= $(FLOW_BUILD)/3_1_gplace.odb
+
 check-layout: $(LAYOUT_ARRIVALS)
 	$(PYTHON) scripts/check_layout.py $(FINAL_ODB) --arrivals $(LAYOUT_ARRIVALS) --sdc $(LAYOUT_SDC) \
-	  --report $(LAYOUT_CHECKS_DIR)/check_layout.txt
+	  --outline $(LAYOUT_OUTLINE) --report $(LAYOUT_CHECKS_DIR)/check_layout.txt
 
 # Each case of tests/cases edits a copy of the database so that one target is missed, and the check must
 # fail with every line of the case's .expected. The copies are not routed, so the clocks of the rank case are

@@ -37,7 +37,42 @@ def report(text=""):
 
 # SLVT SHARE AND UTILIZATION
 # Instances are counted as sign-off counts placed cells: standard cells without fill, decap and taps.
-# Utilization is sign-off's too: cells and taps with macros, no fill or decap, over the core.
+# Utilization is sign-off's too: cells and taps with macros, no fill or decap, over the core. The outline
+# is sized for 53 % after global placement, so with --outline that database is judged and the final one's
+# figure, which includes the clock trees and repair buffers, is only reported.
+def read_block(path):
+    database = odb.read_db(odb.dbDatabase.create(), path)
+    if database is None or database.getChip() is None:
+        sys.exit(f"check_layout: cannot read {path}")
+    return database.getChip().getBlock()
+
+
+def utilization_of(block):
+    dbu = block.getDbUnitsPerMicron()
+    cell_area = macro_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            macro_area += area
+        elif master.getType() != "CORE_SPACER":
+            cell_area += area
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / dbu / dbu
+    return 100.0 * (cell_area + macro_area) / core_area, cell_area, macro_area, core_area
+
+
+def check_utilization(path, judged):
+    utilization, cell_area, macro_area, core_area = utilization_of(read_block(path))
+    label = "utilization" if judged else "final utilization"
+    report(f"{label} {utilization:.1f} % (cells and taps {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+           f"core {core_area:.0f} um2" + (f"; allowed {UTILIZATION_PCT:.0f} +/- {UTILIZATION_WINDOW_PCT:.0f} %)"
+                                          if judged else ", reported only)"))
+    if judged:
+        check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_WINDOW_PCT,
+              f"utilization: {utilization:.1f} %, outside {UTILIZATION_PCT:.0f} +/- {UTILIZATION_WINDOW_PCT:.0f} %")
+
+
 def check_database(path):
     database = odb.read_db(odb.dbDatabase.create(), path)
     if database is None or database.getChip() is None:
@@ -69,13 +104,6 @@ def check_database(path):
     report(f"SLVT share {share:.1f} % (limit {SLVT_LIMIT_PCT:.0f} %)")
     check(share <= SLVT_LIMIT_PCT, f"SLVT: {share:.1f} % of instances, the limit is {SLVT_LIMIT_PCT:.0f} %")
 
-    core = block.getCoreArea()
-    core_area = core.dx() * core.dy() / dbu / dbu
-    utilization = 100.0 * (cell_area + macro_area) / core_area
-    report(f"utilization {utilization:.1f} % (cells and taps {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-           f"core {core_area:.0f} um2; allowed {UTILIZATION_PCT:.0f} +/- {UTILIZATION_WINDOW_PCT:.0f} %)")
-    check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_WINDOW_PCT,
-          f"utilization: {utilization:.1f} %, outside {UTILIZATION_PCT:.0f} +/- {UTILIZATION_WINDOW_PCT:.0f} %")
 
 
 # CLOCK TREES
@@ -144,10 +172,16 @@ def main():
     parser.add_argument("--arrivals", nargs="*", default=[], help="tables of clock arrivals, CORNER_MODE.tsv")
     parser.add_argument("--sdc", nargs="*", default=[], help="constraint files searched for a clock slew limit")
     parser.add_argument("--report", help="write the figures and failures here too")
+    parser.add_argument("--outline", help="the globally placed database, whose utilization is judged")
     arguments = parser.parse_args()
 
     report(f"layout {arguments.odb}")
     check_database(arguments.odb)
+    if arguments.outline:
+        check_utilization(arguments.outline, True)
+        check_utilization(arguments.odb, False)
+    else:
+        check_utilization(arguments.odb, True)
     check(arguments.arrivals, "clocks: no arrival tables given")
     for path in arguments.arrivals:
         check_clocks(path)
