@@ -14,6 +14,7 @@ export CORNERS ?= slow fast
 # ROUTING
 # M8 and M9 carry power only.
 export MAX_ROUTING_LAYER = M7
+export ROUTE_LAYER_ADJUSTMENT = 0.25
 
 # SYNTHESIS
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which swaps to SDFH.
@@ -29,7 +30,8 @@ export SYNTH_NOABC ?= 1
 
 # FLOORPLAN
 export CORE_UTILIZATION ?= 53
-export CORE_ASPECT = 1.5
+# The outline's long side runs west to east.
+export DIE_ASPECT = 1.5
 # The die follows from CORE_UTILIZATION unless DIE_WIDTH (um) fixes it; the first trial used 192.
 export DIE_WIDTH ?=
 export CORE_MARGIN = 2.16
@@ -53,9 +55,15 @@ export TIMING_DRIVEN ?= 1
 # Clock buffers are RVT like the flops, and the trees run on M5, whose resistance is about a third of the
 # platform's default clock wire.
 export CLOCK_WIRE_LAYER = M5
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+# SRAM clock pins are clocked this far ahead of the mean register arrival (ps), each through its own
+# buffer, whose delay at SS into the pin's 25 fF is about the second figure.
+export SRAM_CLOCK_LEAD = 20
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
+export SRAM_CLOCK_BUFFER_DELAY = 25
 # Hold is repaired 10 ps past zero at both corners, for the difference between the flow's estimate and
 # sign-off's extraction.
 export HOLD_MARGIN = 10

@@ -23,20 +23,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# FABRIC TRUNKS
-# One buffer at the fabric_clk pin drives a trunk to a buffer at the centre of each rank. The rank
-# regions lie about the same distance from the pin, so both trunks are alike, and the few other fabric
-# flops (the reset synchroniser) join the nearer rank.
+# CLOCK GATES
+# The RTL's gates are ICGx1, which takes over 100 ps and passes a 240 ps edge into the 15 fF of a subtree's
+# first wire at SS. A stronger gate of the same family shortens every gated branch, and with it the
+# delay that the tree builder adds to the ungated registers to balance them.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "CLOCK GATES $swapped swapped to $::env(CLOCK_GATE_CELL)"
+
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set fabric_pin [lindex [[lindex [[$block findBTerm fabric_clk] getBPins] 0] getBoxes] 0]
-lassign [centre $fabric_pin] pin_x pin_y
-set core [$block getCoreArea]
-set root_location [list [expr {$pin_x / double($dbu)}] [expr {([$core yMin] / double($dbu)) + 1.0}]]
-insert_buffer -net fabric_clk -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -location $root_location \
-  -buffer_name fabric_clock_root -net_name fabric_clock_trunk
+# ROOT BUFFERS
+# Each clock pin drives one trunk buffer just inside the core, so that the port's BUFx2 sees a short wire
+# and the tree starts from a sharp edge.
+proc root_buffer {port name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  lassign [centre [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]] pin_x pin_y
+  set y [expr {min(max($pin_y, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+  insert_buffer -net $port -buffer_cell $::env(CLOCK_TRUNK_BUFFER) \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${name}_root \
+    -net_name ${name}_trunk
+}
+
+root_buffer core_clk core_clock
+
+# FABRIC TRUNKS
+# The fabric_clk trunk runs to a buffer at the centre of each rank. The rank regions lie about the same
+# distance from the pin, so both trunks are alike, and the few other fabric flops (the reset synchroniser)
+# join the nearer rank.
+root_buffer fabric_clk fabric_clock
 
 set rank_centres {}
 foreach name {rank_a rank_b} {
@@ -82,51 +107,112 @@ foreach name {rank_a rank_b} {
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) -sink_clustering_enable \
   -repair_clock_nets
 
+detailed_placement
+read_mode func 1
+estimate_parasitics -placement
+
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the leaf net, under the gate that it had, whose buffer stands nearest.
-proc leaf_nets {net} {
-  set leaves {}
-  set flops 0
+# Each SRAM clock pin (25 fF) gets a buffer of its own beside the pin, driven from a net of its gate's
+# tree, leaves and inner nets alike, that switches SRAM_CLOCK_LEAD ps plus the buffer's delay ahead of
+# the mean register arrival. The macros need 50 ps of hold on every input and give their read data
+# 218 ps after the edge, so an early clock serves both sides. The lead stays under the 30 ps within
+# which the inbound queue, a port register, must lie.
+proc tree_nets {net} {
+  set nets [list $net]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} { lappend leaves {*}[leaf_nets $output] }
-    } elseif {[is_flop $inst]} {
-      incr flops
-    }
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} { lappend nets {*}[tree_nets $output] }
   }
-  if {$flops} { lappend leaves $net }
-  return $leaves
+  return $nets
 }
 
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {[is_flop $inst] && [flop_clock $inst] eq "core_clk"} {
+    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set target [expr {$mean_arrival - $::env(SRAM_CLOCK_LEAD) - $::env(SRAM_CLOCK_BUFFER_DELAY)}]
+puts [format "SRAM clock: mean register arrival %.1f ps over %d registers, buffer inputs aimed at %.1f ps" \
+  $mean_arrival [llength $arrivals] $target]
+
+# Latencies are read before any SRAM joins, since each buffer added to a net slows it.
+set candidates {}
 foreach item $sram_pins {
   lassign $item iterm name
-  set net [$block findNet $name]
-  set best $net
-  set nearest 1e30
-  lassign [centre [[$iterm getInst] getBBox]] x y
-  foreach leaf [leaf_nets $net] {
-    set driver [net_driver $leaf]
-    if {$driver eq ""} continue
-    lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set best $leaf
-    }
+  if {[dict exists $candidates $name]} continue
+  set found {}
+  foreach net [tree_nets [$block findNet $name]] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set latency [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    lappend found [list $net $latency [centre [[$driver getInst] getBBox]]]
   }
-  $iterm connect $best
-  puts "SRAM [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  dict set candidates $name $found
 }
 
+proc nearest_net {candidates x y target} {
+  set best_cost 1e30
+  foreach candidate $candidates {
+    lassign $candidate net latency point
+    set distance [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    # A latency error counts as much as 4 um of extra wire.
+    set cost [expr {4.0 * abs($latency - $target) + $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+set sram_buffers {}
+foreach item $sram_pins {
+  lassign $item iterm name
+  lassign [centre [$iterm getBBox]] x y
+  lassign [nearest_net [dict get $candidates $name] $x $y $target] net latency
+  $iterm connect $net
+  lappend sram_buffers [list $iterm $name $x $y]
+}
+estimate_parasitics -placement
+foreach item $sram_buffers {
+  lassign $item iterm name x y
+  insert_buffer -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -buffer_cell $::env(SRAM_CLOCK_BUFFER) -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock
+}
 detailed_placement
 estimate_parasitics -placement
 
+# The buffer's delay depends on its wire, so each input is chosen again with the delay measured.
+foreach item $sram_buffers {
+  lassign $item iterm name x y
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set buffer [[net_driver [$iterm getNet]] getInst]
+  set input [$buffer findITerm A]
+  set delay [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+  lassign [nearest_net [dict get $candidates $name] $x $y [expr {$target + $::env(SRAM_CLOCK_BUFFER_DELAY) - $delay}]] net
+  if {$net ne [$input getNet]} {
+    $input disconnect
+    $input connect $net
+  }
+}
+estimate_parasitics -placement
+foreach item $sram_buffers {
+  lassign $item iterm
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set source [[[[net_driver [$iterm getNet]] getInst] findITerm A] getNet]
+  set arrival [get_property $pin arrival_max_rise]
+  puts [format "SRAM %s from %s, clock at %.1f ps, %+.1f ps from the mean register arrival" [get_full_name $pin] \
+    [$source getName] $arrival [expr {$arrival - $mean_arrival}]]
+}
+
 # TIMING AFTER THE TREES
-# Port delays now count from the registers' mean clock arrival, so the SDC is read again.
+# Port delays count from the registers' mean clock arrival, so the SDC is read again with the SRAMs on.
 read_mode func 1
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
