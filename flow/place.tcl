@@ -5,6 +5,9 @@ read_mode func
 estimate_parasitics -placement
 
 # REPAIR
+# The test controls are constants in func mode, and repair_design passes over constant nets. scan_en
+# reaches every scan flop and clock gate, so both are released here to get a buffer tree by slew and load.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 
 # DETAILED PLACEMENT
