@@ -12,12 +12,13 @@ SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 settings = $(foreach name,$(1),'$(name)=$(strip $($(name)))')
 
 SYNTH_SETTINGS = VT_FLAVOURS MACROS DONT_USE_CELLS SYNTH_CLOCK_PERIOD ABC_SCRIPT ADDER_MAP SYNTH_NOABC
-FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT DIE_WIDTH CORE_MARGIN SYNTH_TO_PLACE_GROWTH MACRO_HALO \
+FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_ASPECT DIE_WIDTH CORE_MARGIN SYNTH_TO_PLACE_GROWTH MACRO_HALO \
   RING_BAND_HEIGHT RING_BAND_DENSITY
 PLACE_SETTINGS = CORNERS PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC
-CTS_SETTINGS = CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TRUNK_BUFFER HOLD_MARGIN
+ROUTE_SETTINGS = MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT
+CTS_SETTINGS = CLOCK_WIRE_LAYER CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TRUNK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY HOLD_MARGIN
 
-.PHONY: all synth floorplan gplace place cts report report-cts image doc-image ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci clean-flow
+.PHONY: all synth floorplan gplace place cts grt route final signoff report-final report report-cts image doc-image ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci clean-flow
 all: place
 
 $(LOGS):
@@ -58,6 +59,26 @@ cts: place
 	  --inputs $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/scan.tcl flow/cts.tcl $(SDC_FILES) \
 	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)) \
 	  --outputs $(FLOW_BUILD)/4_cts.odb -- $(OPENROAD) flow/cts.tcl
+
+# ROUTING
+grt: cts
+	$(STAMP) $(FLOW_BUILD)/5_1_grt.stamp --log $(LOGS)/5_1_grt.log \
+	  --inputs $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC_FILES) \
+	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)) \
+	  --outputs $(FLOW_BUILD)/5_1_grt.odb -- $(OPENROAD) flow/global_route.tcl
+
+route: grt
+	$(STAMP) $(FLOW_BUILD)/5_2_route.stamp --log $(LOGS)/5_2_route.log \
+	  --inputs $(FLOW_BUILD)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl $(SDC_FILES) \
+	  --settings $(call settings,$(SYNTH_SETTINGS) $(ROUTE_SETTINGS)) \
+	  --outputs $(FLOW_BUILD)/5_2_route.odb -- $(OPENROAD) flow/detail_route.tcl
+
+final: route
+	$(STAMP) $(FLOW_BUILD)/6_final.stamp --log $(LOGS)/6_final.log \
+	  --inputs $(FLOW_BUILD)/5_2_route.odb flow/setup.tcl flow/final.tcl $(SDC_FILES) \
+	  --settings $(call settings,$(SYNTH_SETTINGS)) \
+	  --outputs $(FLOW_BUILD)/final/ppe.odb $(FLOW_BUILD)/final/ppe.def $(FLOW_BUILD)/final/ppe.v \
+	  -- $(OPENROAD) flow/final.tcl
 
 # REPORTS
 define report_stage
@@ -133,9 +154,25 @@ ci:
 	$(MAKE) ci-flow ci-flow-fails check-floorplan check-floorplan-fails || status=1; \
 	exit $$status
 
+# SIGN-OFF
+# The layout is rebuilt as far as its inputs changed, judged whole by signoff, and then held to the
+# targets that signoff does not measure. Every part runs, and the target fails if any failed.
+OWN_CHECKS = scan-sim reset-sim sram-idle power-ratio check-layout
+
+signoff: final
+	@status=0; \
+	$(MAKE) gds views || status=1; \
+	signoff run signoff/ppe.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+report-final: final
+	$(call report_stage,final)
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 -include formal/model.mk
 -include checks/sim.mk
 -include checks/views.mk
+-include checks/power.mk

@@ -5,10 +5,16 @@ set mode $::env(REPORT_MODE)
 
 # From the clock tree on, clocks are propagated and hold is reported at the fast corner as well.
 set tree_built [expr {[string index $stage 0] >= 4}]
-load_stage $build_dir/$stage.odb [expr {$tree_built ? $::env(CORNERS) : "slow"}]
+set odb [expr {$stage eq "final" ? "$build_dir/final/ppe.odb" : "$build_dir/$stage.odb"}]
+load_stage $odb [expr {$tree_built ? $::env(CORNERS) : "slow"}]
 read_mode $mode $tree_built
 if {$tree_built} { set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER) }
-estimate_parasitics -placement
+if {[string match 5_2* $stage] || $stage eq "final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out [open $build_dir/reports/${stage}_$mode.txt w]

@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage $build_dir/5_2_route.odb
+read_mode func 1
+
+# FILL
+# Filler cells only: the kit's decap cells draw on M1 and could break spacing to the routed wires.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+# DATABASE AND NETLIST
+file mkdir $build_dir/final
+write_db $build_dir/final/ppe.odb
+write_def $build_dir/final/ppe.def
+write_verilog -remove_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $build_dir/final/ppe.v

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage $build_dir/4_cts.odb
+read_mode func 1
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+# Signals use M2 to M7 and the trees M4 to M7. A quarter of each layer's tracks is held back for the
+# detailed router's pin access and the power grid's vias.
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_db $build_dir/5_1_grt.odb
