@@ -45,7 +45,7 @@ gplace: floorplan
 	  --inputs $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/1_synth.hier.tsv flow/setup.tcl \
 	    flow/global_place.tcl flow/scan.tcl $(SDC_FILES) \
 	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS)) \
-	  --outputs $(FLOW_BUILD)/3_1_gplace.odb -- $(OPENROAD) flow/global_place.tcl
+	  --outputs $(FLOW_BUILD)/3_1_gplace.odb $(FLOW_BUILD)/scan_chains_placed.tsv -- $(OPENROAD) flow/global_place.tcl
 
 place: gplace
 	$(STAMP) $(FLOW_BUILD)/3_place.stamp --log $(LOGS)/3_place.log \
@@ -56,9 +56,10 @@ place: gplace
 # CLOCK TREES
 cts: place
 	$(STAMP) $(FLOW_BUILD)/4_cts.stamp --log $(LOGS)/4_cts.log \
-	  --inputs $(FLOW_BUILD)/3_place.odb flow/setup.tcl flow/scan.tcl flow/cts.tcl $(SDC_FILES) \
+	  --inputs $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/scan_chains_placed.tsv flow/setup.tcl flow/scan.tcl \
+    flow/cts.tcl $(SDC_FILES) \
 	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)) \
-	  --outputs $(FLOW_BUILD)/4_cts.odb -- $(OPENROAD) flow/cts.tcl
+	  --outputs $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/scan_chains.tsv -- $(OPENROAD) flow/cts.tcl
 
 # ROUTING
 grt: cts

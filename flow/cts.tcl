@@ -211,6 +211,9 @@ foreach item $sram_buffers {
     [$source getName] $arrival [expr {$arrival - $mean_arrival}]]
 }
 
+# SCAN ORDER
+scan_reorder
+
 # TIMING AFTER THE TREES
 # Port delays count from the registers' mean clock arrival, so the SDC is read again with the SRAMs on.
 read_mode func 1

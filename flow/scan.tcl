@@ -123,7 +123,7 @@ proc scan_stitch {} {
   set chains [concat [scan_partition [dict get $flops core_clk] $::env(SCAN_CHAINS_CORE)] \
                      [scan_partition [dict get $flops fabric_clk] $::env(SCAN_CHAINS_FABRIC)]]
 
-  set record [open $::build_dir/scan_chains.tsv w]
+  set record [open $::build_dir/scan_chains_placed.tsv w]
   for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set order [serpentine [lindex $chains $chain]]
     set input [$block findBTerm "scan_in\[$chain\]"]
@@ -142,4 +142,78 @@ proc scan_stitch {} {
     puts "SCAN chain $chain: [llength $order] flops"
   }
   close $record
+}
+
+# REORDER
+# After the clock tree each chain keeps its flops but visits them leaf by leaf, in the order in which
+# the leaves first appear along the placed chain. Links then cross between leaves, and the skew that a
+# direct QN to SI link must cover, only where a leaf ends.
+proc chain_sink {port} {
+  set net [$port getNet]
+  set consumer $port
+  for {set step 0} {$step < 8} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { error "scan_out [$port getName] has no driver" }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { return $consumer }
+    set consumer [$inst findITerm A]
+    set net [$consumer getNet]
+  }
+  error "scan_out [$port getName] is not driven from a flop"
+}
+
+proc drop_dangling {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]
+    if {[llength $loads]} return
+    set driver [net_driver $net]
+    if {$driver eq ""} { odb::dbNet_destroy $net; return }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} return
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc scan_reorder {} {
+  set block [ord::get_db_block]
+  set chains {}
+  set handle [open $::build_dir/scan_chains_placed.tsv]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign [split $line "\t"] chain position name clock
+    dict lappend chains $chain [$block findInst $name]
+  }
+  close $handle
+
+  set record [open $::build_dir/scan_chains.tsv w]
+  set links 0
+  dict for {chain order} $chains {
+    set leaves {}
+    foreach inst $order { dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst }
+    set reordered [concat {*}[dict values $leaves]]
+    set input [[[lindex $order 0] findITerm SI] getNet]
+    set output [chain_sink [$block findBTerm "scan_out\[$chain\]"]]
+
+    set previous $input
+    set position 0
+    foreach inst $reordered {
+      set si [$inst findITerm SI]
+      set old [$si getNet]
+      $si disconnect
+      $si connect $previous
+      if {$old ne $previous} { drop_dangling $old }
+      set previous [[$inst findITerm QN] getNet]
+      puts $record "$chain\t$position\t[$inst getName]\t[flop_clock $inst]"
+      incr position
+    }
+    set old [$output getNet]
+    $output disconnect
+    $output connect $previous
+    if {$old ne $previous} { drop_dangling $old }
+    incr links [expr {[dict size $leaves] - 1}]
+  }
+  close $record
+  puts "SCAN reordered [dict size $chains] chains by clock leaf, $links links between leaves"
 }
