@@ -18,6 +18,9 @@ $(POWER_BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/power_config.py
 
 power-libs: $(POWER_MACRO_LIBS)
 
+# Every sign-off run reads the copies, the early one in CI too.
+ci ci-flow signoff: power-libs
+
 power-config:
 	$(PYTHON) scripts/power_config.py update --sources $(POWER_SOURCES) --duty $(SRAM_DUTY) signoff/ppe.toml
 
