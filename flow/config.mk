@@ -14,7 +14,9 @@ export CORNERS ?= slow fast
 # ROUTING
 # M8 and M9 carry power only.
 export MAX_ROUTING_LAYER = M7
-export ROUTE_LAYER_ADJUSTMENT = 0.25
+# A quarter held back left 77 overflowed edges where the ring's 528 wires enter the east rank's region
+# (35 % of all tracks used); the global router itself proposed 12 %.
+export ROUTE_LAYER_ADJUSTMENT = 0.12
 
 # SYNTHESIS
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which swaps to SDFH.

@@ -5,7 +5,7 @@ read_mode func 1
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
-# Signals use M2 to M7 and the trees M4 to M7. A quarter of each layer's tracks is held back for the
+# Signals use M2 to M7 and the trees M4 to M7. Part of each layer's tracks is held back for the
 # detailed router's pin access and the power grid's vias.
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 pin_access
