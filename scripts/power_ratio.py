@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import gzip
 import hashlib
 import json
 import os
@@ -14,7 +15,24 @@ LIMITS_PCT = {"idle": 15.0, "quarter": 40.0}  # of full load, the specification'
 MIN_ANNOTATED_PCT = 95.0
 CORE_ROLES = {"clock", "gate", "register", "logic"}
 SCOPE = "ppe_power_tb/tb/dut"
-ICG_MODEL = "tests/unit/ICGx1_ASAP7_75t_R.sv"
+ICG_MODEL = """module {name} (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  /* verilator tracing_off */
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+  /* verilator tracing_on */
+endmodule
+"""
 
 failures = []
 
@@ -79,6 +97,17 @@ def cell_models(args):
                 lines.append("  /* verilator tracing_on */")
             lines.append(line)
         result.append("\n".join(lines))
+    # Yosys reads no model of an integrated clock gate, so each gets the latch and AND of a
+    # positive-edge gate with test enable.
+    for path in liberty:
+        text = (gzip.open if path.endswith(".gz") else open)(path, "rt").read()
+        for cell in re.finditer(r"\bcell\s*\(\s*\"?(ICG\w+?)\"?\s*\)", text):
+            end = text.find("\n  cell", cell.end())
+            group = text[cell.end():end if end > 0 else len(text)]
+            pins = set(re.findall(r"\bpin\s*\(\s*\"?(\w+)", group))
+            if "latch_posedge_precontrol" not in group or not {"CLK", "ENA", "SE", "GCLK"} <= pins:
+                raise RuntimeError(f"{cell.group(1)} in {path} is not a positive-edge gate with ENA, SE, CLK and GCLK")
+            result.append("\n" + ICG_MODEL.format(name=cell.group(1)))
     with open(f"{args.out}/cells.v", "w") as handle:
         handle.write("".join(result))
 
@@ -89,7 +118,7 @@ def bench_sources():
     config = tomllib.load(open("signoff/ppe.toml", "rb"))
     macros = [path for macro in config["macro"] for path in macro.get("model", [])]
     bench = design["bench"]
-    return design, packages + macros + [ICG_MODEL] + bench["files"] + ["checks/power_tb.sv"]
+    return design, packages + macros + bench["files"] + ["checks/power_tb.sv"]
 
 
 def build_simulation(args, sources):
