@@ -114,6 +114,9 @@ def render(points, figures):
 
 
 def update(args):
+    for path in (args.config, args.sources, args.duty):
+        if not os.path.exists(path):
+            sys.exit(f"FAIL {path} is missing")
     text = open(args.config).read().split("\n")
     if "[power]" not in text:
         sys.exit(f"{args.config} has no [power] table")
