@@ -10,7 +10,7 @@ POWER_MACRO_LIBS = $(addprefix $(POWER_BUILD)/lib/,$(addsuffix .lib,$(MACROS)))
 POWER_RATIO = $(PYTHON) scripts/power_ratio.py --odb $(FINAL_ODB) --parasitics $(POWER_PARASITICS) \
   --out $(POWER_BUILD) --macro-lib $(POWER_MACRO_LIBS)
 
-.PHONY: power-libs power-config power-config-check power-ratio power-ratio-fails
+.PHONY: power-libs power-config power-config-check power-config-fails power-ratio power-ratio-fails
 
 # Sign-off reads these copies, named under [[macro]] in signoff/ppe.toml.
 $(POWER_BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/power_config.py
@@ -26,6 +26,16 @@ power-config:
 
 power-config-check:
 	$(PYTHON) scripts/power_config.py update --check --sources $(POWER_SOURCES) --duty $(SRAM_DUTY) signoff/ppe.toml
+
+# The check must fail on feed points that differ from the committed ones.
+power-config-fails:
+	@mkdir -p $(POWER_BUILD)
+	@if $(PYTHON) scripts/power_config.py update --check --sources tests/cases/power_sources_moved.toml \
+	    --duty $(SRAM_DUTY) signoff/ppe.toml > $(POWER_BUILD)/power_sources_moved.log 2>&1; then \
+	  echo "power_config passed tests/cases/power_sources_moved.toml"; exit 1; fi
+	@grep -qF -f tests/cases/power_sources_moved.expected $(POWER_BUILD)/power_sources_moved.log \
+	  || { tail -5 $(POWER_BUILD)/power_sources_moved.log; exit 1; }
+	@echo "power_config fails on tests/cases/power_sources_moved.toml as expected"
 
 power-ratio: power-libs
 	$(POWER_RATIO)
