@@ -148,6 +148,8 @@ proc scan_stitch {} {
 # After the clock tree each chain keeps its flops but visits them leaf by leaf, in the order in which
 # the leaves first appear along the placed chain. Links then cross between leaves, and the skew that a
 # direct QN to SI link must cover, only where a leaf ends.
+# The chain ends at the port, or at the input of the port's private buffers. A buffer whose output also
+# feeds logic belongs to the function and stays where it is.
 proc chain_sink {port} {
   set net [$port getNet]
   set consumer $port
@@ -156,6 +158,10 @@ proc chain_sink {port} {
     if {$driver eq ""} { error "scan_out [$port getName] has no driver" }
     set inst [$driver getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} { return $consumer }
+    if {![string match BUF* [[$inst getMaster] getName]]} { error "scan_out [$port getName] is driven by [$inst getName]" }
+    set sinks [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr sinks } }
+    if {$sinks > 1} { return $consumer }
     set consumer [$inst findITerm A]
     set net [$consumer getNet]
   }
