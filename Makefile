@@ -158,13 +158,17 @@ ci:
 # SIGN-OFF
 # The layout is rebuilt as far as its inputs changed, judged whole by signoff, and then held to the
 # targets that signoff does not measure. Every part runs, and the target fails if any failed.
-OWN_CHECKS = scan-sim reset-sim sram-idle power-ratio check-layout
+OWN_CHECKS = scan-sim reset-sim sram-idle power-config-check power-ratio check-layout
+# Each own check is also shown failing on its bad input in tests/cases.
+OWN_CHECK_FAILS = scan-sim-fails reset-sim-fails sram-idle-fails power-config-fails power-ratio-fails \
+  check-layout-fails
 
 signoff: final
 	@status=0; \
 	$(MAKE) gds views || status=1; \
 	signoff run signoff/ppe.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECK_FAILS) || status=1; \
 	exit $$status
 
 report-final: final
