@@ -17,6 +17,8 @@ export MAX_ROUTING_LAYER = M7
 # A quarter held back left 77 overflowed edges where the ring's 528 wires enter the east rank's region
 # (35 % of all tracks used); the global router itself proposed 12 %.
 export ROUTE_LAYER_ADJUSTMENT = 0.12
+# Detailed routing is most of the run and scales with threads; its result depends on the count, so it is fixed.
+export ROUTE_THREADS = 12
 
 # SYNTHESIS
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which swaps to SDFH.

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+set_thread_count $::env(ROUTE_THREADS)
 load_stage $build_dir/5_1_grt.odb
 read_mode func 1
 
