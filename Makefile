@@ -150,7 +150,7 @@ ci-flow-fails: gplace
 # Every step runs, so that one failure does not hide the next, and the target fails if any failed.
 ci:
 	@status=0; \
-	signoff run signoff/ppe.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff_ci || status=1; \
+	signoff run signoff/ppe.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_ci || status=1; \
 	$(PYTHON) -m pytest -q tests || status=1; \
 	$(MAKE) ci-flow ci-flow-fails check-floorplan check-floorplan-fails || status=1; \
 	exit $$status
