@@ -5,7 +5,7 @@ load_stage $build_dir/5_1_grt.odb
 read_mode func 1
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -bottom_routing_layer M1 \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -drc_report_iter_step 5 -verbose 1
+# The layers are set_routing_layers' from the setup, M2 to M7, with pin access on M1.
+detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build_dir/reports/5_2_antennas.rpt
 write_db $build_dir/5_2_route.odb
