@@ -18,7 +18,7 @@ PLACE_SETTINGS = CORNERS PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS_CORE SCAN_CHAIN
 ROUTE_SETTINGS = MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS
 CTS_SETTINGS = CLOCK_WIRE_LAYER CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TRUNK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY HOLD_MARGIN
 
-.PHONY: all synth floorplan gplace place cts grt route final signoff report-final report report-cts image doc-image ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci clean-flow
+.PHONY: all synth floorplan gplace place cts grt route eco final signoff report-final report report-cts image doc-image ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci clean-flow
 all: place
 
 $(LOGS):
@@ -74,9 +74,16 @@ route: grt
 	  --settings $(call settings,$(SYNTH_SETTINGS) $(ROUTE_SETTINGS)) \
 	  --outputs $(FLOW_BUILD)/5_2_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
-final: route
+# The last violations are repaired on extracted parasitics of the routed database.
+eco: route
+	$(STAMP) $(FLOW_BUILD)/5_3_eco.stamp --log $(LOGS)/5_3_eco.log \
+	  --inputs $(FLOW_BUILD)/5_2_route.odb flow/setup.tcl flow/eco.tcl $(SDC_FILES) \
+	  --settings $(call settings,$(SYNTH_SETTINGS) $(ROUTE_SETTINGS) ECO_HOLD_MARGIN) \
+	  --outputs $(FLOW_BUILD)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl
+
+final: eco
 	$(STAMP) $(FLOW_BUILD)/6_final.stamp --log $(LOGS)/6_final.log \
-	  --inputs $(FLOW_BUILD)/5_2_route.odb flow/setup.tcl flow/final.tcl $(SDC_FILES) \
+	  --inputs $(FLOW_BUILD)/5_3_eco.odb flow/setup.tcl flow/final.tcl $(SDC_FILES) \
 	  --settings $(call settings,$(SYNTH_SETTINGS)) \
 	  --outputs $(FLOW_BUILD)/final/ppe.odb $(FLOW_BUILD)/final/ppe.def $(FLOW_BUILD)/final/ppe.v \
 	  -- $(OPENROAD) flow/final.tcl

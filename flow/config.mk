@@ -19,6 +19,8 @@ export MAX_ROUTING_LAYER = M7
 export ROUTE_LAYER_ADJUSTMENT = 0.12
 # Detailed routing is most of the run and scales with threads; its result depends on the count, so it is fixed.
 export ROUTE_THREADS = 12
+# The ECO repairs hold 5 ps past zero on extracted parasitics, which sign-off's extraction follows closely.
+export ECO_HOLD_MARGIN = 5
 
 # SYNTHESIS
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which swaps to SDFH.

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage $build_dir/5_2_route.odb
+load_stage $build_dir/5_3_eco.odb
 read_mode func 1
 
 # FILL

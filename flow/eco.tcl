@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set_thread_count $::env(ROUTE_THREADS)
+load_stage $build_dir/5_2_route.odb
+read_mode func 1
+set block [ord::get_db_block]
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+
+# NET SNAPSHOT
+# A net whose pins change or whose cells move loses its wires, so that the router takes it again.
+proc net_terminals {} {
+  set terminals {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+    }
+    dict set terminals [$net getName] [lsort $pins]
+  }
+  return $terminals
+}
+
+set before [net_terminals]
+
+# REPAIR ON EXTRACTED PARASITICS
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+set touched 0
+dict for {name pins} [net_terminals] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+}
+puts "ECO $touched nets rerouted"
+global_route -end_incremental
+
+# DETAILED ROUTE OF THE CHANGED NETS
+detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
+write_db $build_dir/5_3_eco.odb
