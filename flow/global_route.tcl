@@ -7,7 +7,9 @@ set block [ord::get_db_block]
 # GLOBAL ROUTE
 # Signals use M2 to M7 and the trees M4 to M7. Part of each layer's tracks is held back for the
 # detailed router's pin access and the power grid's vias.
-set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
