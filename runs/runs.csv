@@ -14,3 +14,12 @@ contexts_5,4a34231,place,-12.9,-95.3,190.2,n/a,n/a,n/a,39646,53.0,6261,CONTEXTS 
 contexts_6,4a34231,place,-7.2,-105.8,300.9,n/a,n/a,n/a,41858,52.6,6743,CONTEXTS 6 in a copy of the package; die 200.34 x 135.00 um; SLVT 1.9 %; leakage 0.185 mW; chosen
 main_6,898e205,place,-7.2,-105.8,300.9,n/a,n/a,n/a,41858,52.6,6743,CONTEXTS 6 in rtl; identical to contexts_6; shift WNS +6284.5 core and +6399.9 fabric; early sign-off PARTIAL with nothing failing
 main_6_cts,a557714,cts,-46.5,-1029.3,290.3,-122.2,n/a,n/a,53566,57.3,7930,clock trees and setup and hold repair at both corners; 364 hold endpoints left (RSZ-0064); 9415 hold buffers; core insertion 431 to 736 ps at SS; ranks within 2.2 ps of their mean
+outline_6,91c3273,place,-14.7,-305.3,300.1,n/a,n/a,n/a,41862,52.9,6744,die 200.88 x 133.92 um (1.5:1) at the frozen outline; SLVT 2.1 %; leakage 0.187 mW
+tree_trial_stock,6ba72f8,cts,-220.5,-9312.9,0.0,-116.1,n/a,n/a,48399,n/a,n/a,trial: tree on outline_6 without repair; mean register arrival 616 ps at SS; 81 delay buffers; 1564 hold endpoints before repair
+tree_trial_root,6ba72f8,cts,-193.9,-12682.7,0.0,-119.3,n/a,n/a,48448,n/a,n/a,trial: as tree_trial_stock with a root buffer at core_clk; mean arrival 601 ps; 5 to 95 % of arrivals within 66 ps
+tree_trial_icg4,126585d,cts,-113.7,n/a,0.0,-88.2,n/a,n/a,n/a,n/a,n/a,trial: ICGx4 gates and one BUFx8 per SRAM clock pin; mean arrival 471 ps; 5 to 95 % within 48 ps; hold misses 822 scan inputs 426 SRAM inputs 513 data
+tree_trial_reorder,b6a394b,cts,n/a,n/a,n/a,-79.7,n/a,n/a,n/a,n/a,n/a,trial: tree_trial_icg4 with scan chains reordered by leaf; scan-input hold misses 148; the reorder still moved 5 functional inputs (fixed in 07a1244)
+main_cts_2,07a1244,cts,-0.8,-2.3,97.4,0.0,n/a,n/a,47839,56.1,7559,ICGx4 gates; SRAM clock buffers; leaf-ordered scan chains; mean register arrival 469 ps at SS; 3579 hold buffers; ranks within 1.6 ps of their mean; shift +6278 core and +6127 fabric
+main_grt_25,85fb39b,grt,n/a,n/a,n/a,n/a,77,n/a,n/a,n/a,n/a,global route with 25 % of each layer held back; looped on 77 overflowed edges at the east rank's region (35 % of tracks used); stopped
+main_grt,edc338d,grt,-7.6,n/a,n/a,-35.9,0,n/a,n/a,n/a,n/a,12 % held back; no overflow (30.6 % of tracks); setup and hold repaired on routed parasitics (3040 hold buffers) then lost again in legalisation and incremental routing
+main_route_12,edc338d,route,n/a,n/a,n/a,n/a,0,82445,n/a,n/a,n/a,detailed route after main_grt; first pass 39 min on 12 threads with 82445 violations (M2 46 % of them: eolKeepOut 20253 and shorts 10866); second pass at 30 % after 17 min with 72125; stopped
