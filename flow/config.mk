@@ -18,8 +18,10 @@ export MAX_ROUTING_LAYER = M7
 # 77 overflowed edges where the ring's 528 wires enter the east rank's region. At 12 % it routed, but put
 # 46 % of M2's tracks to use and left M7 at 3 %, and the detailed router's first pass ended with 82,445
 # violations, 60 % of them on M2 and most of those end-of-line keep-outs and shorts beside the pins. M2 and M3
-# now keep room for pin access and the upper layers take the long wires.
+# now keep room for pin access and the upper layers take the long wires. The ring band needs every
+# horizontal track for its 528 wires, so there M2 and M4 keep the 12 %.
 export ROUTE_LAYER_ADJUSTMENT = M2 0.5 M3 0.3 M4 0.15 M5 0.1 M6 0.1 M7 0.1
+export RING_BAND_LAYER_ADJUSTMENT = M2 0.12 M4 0.12
 # Detailed routing is most of the run and scales with threads; its result depends on the count, so it is fixed.
 export ROUTE_THREADS = 12
 # The ECO repairs hold 5 ps past zero on extracted parasitics, which sign-off's extraction follows closely.
