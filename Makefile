@@ -15,7 +15,7 @@ SYNTH_SETTINGS = VT_FLAVOURS MACROS DONT_USE_CELLS SYNTH_CLOCK_PERIOD ABC_SCRIPT
 FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_ASPECT DIE_WIDTH CORE_MARGIN SYNTH_TO_PLACE_GROWTH MACRO_HALO \
   RING_BAND_HEIGHT RING_BAND_DENSITY
 PLACE_SETTINGS = CORNERS PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC
-ROUTE_SETTINGS = MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT RING_BAND_LAYER_ADJUSTMENT RING_BAND_HEIGHT ROUTE_THREADS
+ROUTE_SETTINGS = MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS
 CTS_SETTINGS = CLOCK_WIRE_LAYER CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TRUNK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY HOLD_MARGIN
 
 .PHONY: all synth floorplan gplace place cts grt route eco final signoff report-final report report-cts image doc-image ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci clean-flow
@@ -71,7 +71,7 @@ grt: cts
 route: grt
 	$(STAMP) $(FLOW_BUILD)/5_2_route.stamp --log $(LOGS)/5_2_route.log \
 	  --inputs $(FLOW_BUILD)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl $(SDC_FILES) \
-	  --settings $(call settings,$(SYNTH_SETTINGS) $(ROUTE_SETTINGS)) \
+	  --settings $(call settings,$(SYNTH_SETTINGS) $(ROUTE_SETTINGS) DETAIL_ROUTE_END_ITER) \
 	  --outputs $(FLOW_BUILD)/5_2_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 # The last violations are repaired on extracted parasitics of the routed database.
@@ -81,12 +81,14 @@ eco: route
 	  --settings $(call settings,$(SYNTH_SETTINGS) $(ROUTE_SETTINGS) ECO_HOLD_MARGIN) \
 	  --outputs $(FLOW_BUILD)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl
 
-final: eco
+FINAL_SOURCE = $(if $(filter 1,$(RUN_ECO)),5_3_eco,5_2_route)
+
+final: $(if $(filter 1,$(RUN_ECO)),eco,route)
 	$(STAMP) $(FLOW_BUILD)/6_final.stamp --log $(LOGS)/6_final.log \
-	  --inputs $(FLOW_BUILD)/5_3_eco.odb flow/setup.tcl flow/final.tcl $(SDC_FILES) \
-	  --settings $(call settings,$(SYNTH_SETTINGS)) \
+	  --inputs $(FLOW_BUILD)/$(FINAL_SOURCE).odb flow/setup.tcl flow/final.tcl $(SDC_FILES) \
+	  --settings $(call settings,$(SYNTH_SETTINGS) FINAL_SOURCE) \
 	  --outputs $(FLOW_BUILD)/final/ppe.odb $(FLOW_BUILD)/final/ppe.def $(FLOW_BUILD)/final/ppe.v \
-	  -- $(OPENROAD) flow/final.tcl
+	  -- env FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/final.tcl
 
 # REPORTS
 define report_stage

@@ -14,16 +14,17 @@ export CORNERS ?= slow fast
 # ROUTING
 # M8 and M9 carry power only.
 export MAX_ROUTING_LAYER = M7
-# Held-back share of each layer's tracks in global routing. At 25 % on every layer global routing looped on
-# 77 overflowed edges where the ring's 528 wires enter the east rank's region. At 12 % it routed, but put
-# 46 % of M2's tracks to use and left M7 at 3 %, and the detailed router's first pass ended with 82,445
-# violations, 60 % of them on M2 and most of those end-of-line keep-outs and shorts beside the pins. M2 and M3
-# now keep room for pin access and the upper layers take the long wires. The ring band needs every
-# horizontal track for its 528 wires, so there M2 and M4 keep the 12 %.
-export ROUTE_LAYER_ADJUSTMENT = M2 0.5 M3 0.3 M4 0.15 M5 0.1 M6 0.1 M7 0.1
-export RING_BAND_LAYER_ADJUSTMENT = M2 0.12 M4 0.12
+# Held-back share of each layer's tracks in global routing. At 25 % global routing looped on 77 overflowed
+# edges where the ring's 528 wires enter the east rank's region, and so did half of M2 with 30 % of M3
+# (201 edges, all in the ring band). At 12 % it routes, with 46 % of M2 in use.
+export ROUTE_LAYER_ADJUSTMENT = 0.12
 # Detailed routing is most of the run and scales with threads; its result depends on the count, so it is fixed.
 export ROUTE_THREADS = 12
+# At 12 % the first detailed routing pass takes 39 minutes on twelve threads and leaves 82,445 violations,
+# and the second runs longer. This pass stops after the first, so that a routed database reaches sign-off,
+# and the routing stays open. The ECO waits for a clean route.
+export DETAIL_ROUTE_END_ITER = 1
+export RUN_ECO = 0
 # The ECO repairs hold 5 ps past zero on extracted parasitics, which sign-off's extraction follows closely.
 export ECO_HOLD_MARGIN = 5
 

@@ -6,6 +6,6 @@ read_mode func 1
 
 # DETAILED ROUTE
 # The layers are set_routing_layers' from the setup, M2 to M7, with pin access on M1.
-detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) -verbose 1
 check_antennas -report_file $build_dir/reports/5_2_antennas.rpt
 write_db $build_dir/5_2_route.odb

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage $build_dir/5_3_eco.odb
+load_stage $build_dir/$::env(FINAL_SOURCE).odb
 read_mode func 1
 
 # FILL

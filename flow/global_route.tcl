@@ -7,16 +7,7 @@ set block [ord::get_db_block]
 # GLOBAL ROUTE
 # Signals use M2 to M7 and the trees M4 to M7. Part of each layer's tracks is held back for the
 # detailed router's pin access and the power grid's vias.
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set band_top [expr {[[$block getCoreArea] yMin] / double($dbu) + $::env(RING_BAND_HEIGHT)}]
-foreach {layer adjustment} $::env(RING_BAND_LAYER_ADJUSTMENT) {
-  set_global_routing_region_adjustment [list 0 0 [expr {[$die xMax] / double($dbu)}] $band_top] \
-    -layer $layer -adjustment $adjustment
-}
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
