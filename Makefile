@@ -106,15 +106,15 @@ report-cts: cts
 	$(call report_stage,4_cts)
 	@cat $(FLOW_BUILD)/reports/4_cts_clocks.txt
 
-image: place
-	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=3_place $(OPENROAD) flow/image.tcl > $(LOGS)/3_place_image.log 2>&1 \
-	  || { tail -20 $(LOGS)/3_place_image.log; exit 1; }
-	@echo "picture in $(FLOW_BUILD)/3_place.png"
+image: final
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FLOW_BUILD)/final/ppe.odb IMAGE_PNG=$(FLOW_BUILD)/final/ppe.png \
+	  $(OPENROAD) flow/image.tcl > $(LOGS)/final_image.log 2>&1 || { tail -20 $(LOGS)/final_image.log; exit 1; }
+	@echo "picture in $(FLOW_BUILD)/final/ppe.png"
 
 # The documents' layout picture is downscaled to about 100 kB.
 doc-image: image
 	mkdir -p doc/images
-	convert $(FLOW_BUILD)/3_place.png -resize 800x -strip -colors 64 doc/images/ppe_placed.png
+	convert $(FLOW_BUILD)/final/ppe.png -resize 800x -strip -colors 64 doc/images/ppe_routed.png
 
 # CI
 # The flow runs through global placement, is checked in both modes, and is then judged early.

@@ -16,11 +16,11 @@ Outline
 ==========================  ===================================================================
 Item                        Value
 ==========================  ===================================================================
-Die                         192 x 128 um first outline, 1.5:1, long side west to east, fixed at
-                            RTL freeze (to be measured)
+Die                         200.88 x 133.92 um, 1.5:1, long side west to east, fixed at RTL
+                            freeze
 Core inset                  2.16 um on each side
 Utilization                 53 % after global placement, macros included
-Instances                   about 50,000 (to be measured)
+Instances                   47,839 after the clock tree and its repair, fill and taps aside
 Macros                      2 ``fakeram_256x128``, 4 ``fakeram_256x64``, 4 ``fakeregfile_128x64``
 Signal layers               M1 to M7
 Supply layers               M8 and M9 carry VDD and VSS only, the top level may not route signals
@@ -111,9 +111,9 @@ Clocks and resets
 Signal              Frequency   Relationship          Notes
 ==================  ==========  ====================  ================================================
 ``core_clk``        800 MHz     asynchronous to       3 % setup uncertainty, 8 ps hold. Gated inside in
-                                ``fabric_clk``        two levels. Insertion delay to be measured.
-``fabric_clk``      1.0 GHz     asynchronous to       clocks only the ring's two ranks. Insertion delay
-                                ``core_clk``          to be measured.
+                                ``fabric_clk``        two levels. Mean register arrival 469 ps at SS.
+``fabric_clk``      1.0 GHz     asynchronous to       clocks only the ring's two ranks. Mean register
+                                ``core_clk``          arrival 247 ps at SS.
 ``core_rst_n``      async       synchronised to       active low, at least 8 ``core_clk`` cycles
                                 ``core_clk``
 ``fabric_rst_n``    async       synchronised to       active low, at least 8 ``fabric_clk`` cycles
