@@ -21,8 +21,8 @@ export ROUTE_LAYER_ADJUSTMENT = 0.12
 # Detailed routing is most of the run and scales with threads; its result depends on the count, so it is fixed.
 export ROUTE_THREADS = 12
 # At 12 % the first detailed routing pass takes 39 minutes on twelve threads and leaves 82,445 violations,
-# and the second runs longer. This pass stops after the first, so that a routed database reaches sign-off,
-# and the routing stays open. The ECO waits for a clean route.
+# and the second runs longer. Routing stops after the second pass (the count starts at 0), so that a
+# routed database reaches sign-off, and the routing stays open. The ECO waits for a clean route.
 export DETAIL_ROUTE_END_ITER = 1
 export RUN_ECO = 0
 # The ECO repairs hold 5 ps past zero on extracted parasitics, which sign-off's extraction follows closely.
