@@ -14,7 +14,7 @@ south band.
 
 The design is **not signed off**. It is taken through the clock trees and global routing at the frozen
 outline. Detailed routing does not converge yet, and the GDS, a whole sign-off run and the power and IR
-figures on the routed database are the next work. The RTL is frozen at commit `07a1244`.
+figures on the routed database are the next work. The RTL is frozen as of commit `e3ff5bb`, its last change; later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ Closed:
 - Specification, interface, design review and integration notes in `doc/`.
 - Murphi models of the protocol and the directory pipeline (`make model`, outside CI).
 - Python reference model with its tests (`tests/test_model.py`).
-- RTL of every unit at six contexts, frozen at commit `07a1244`. The testbench's twelve runs pass, with
+- RTL of every unit at six contexts, frozen as of commit `e3ff5bb`. The testbench's twelve runs pass, with
   30 of 30 mutants and 18 of 20 in control logic caught, 100 % of lines and 99.4 % of branches covered.
 - Constraints by mode, clock and interface. Scan insertion with 16 chains reordered by clock leaf after the
   tree, both clock trees with setup and hold repair, and global routing without overflow.
