@@ -5,7 +5,10 @@ read_mode func 1
 
 # FILL
 # Filler cells only: the kit's decap cells draw on M1 and could break spacing to the routed wires.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Each flavour's gaps need that flavour's fillers, whose implant matches.
+set fillers {}
+foreach flavour $::env(VT_FLAVOURS) { lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
@@ -13,4 +16,4 @@ global_connect
 file mkdir $build_dir/final
 write_db $build_dir/final/ppe.odb
 write_def $build_dir/final/ppe.def
-write_verilog -remove_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $build_dir/final/ppe.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build_dir/final/ppe.v
