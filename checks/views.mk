@@ -39,6 +39,7 @@ $(FINAL_DEF): $(FINAL_ODB) flow/gds.tcl
 	  || { tail -20 $(GDS_WORK)/def.log; rm -f $@; exit 1; }
 
 $(FINAL_GDS): $(FINAL_DEF)
+	mkdir -p $(GDS_WORK)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(GDS_WORK)/$(DESIGN_NAME).lyt --lef-files $(GDS_LEFS) --reference-dir $(dir $(realpath $<))
 	GDS_ALLOW_EMPTY='^$(GDS_EMPTY_CELLS)$$' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(realpath $<) \
