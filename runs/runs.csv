@@ -23,4 +23,4 @@ main_cts_2,07a1244,cts,-0.8,-2.3,97.4,0.0,n/a,n/a,47839,56.1,7559,ICGx4 gates; S
 main_grt_25,85fb39b,grt,n/a,n/a,n/a,n/a,77,n/a,n/a,n/a,n/a,global route with 25 % of each layer held back; looped on 77 overflowed edges at the east rank's region (35 % of tracks used); stopped
 main_grt,edc338d,grt,-7.6,n/a,n/a,-35.9,0,n/a,n/a,n/a,n/a,12 % held back; no overflow (30.6 % of tracks); setup and hold repaired on routed parasitics (3040 hold buffers) then lost again in legalisation and incremental routing
 main_route_12,edc338d,route,n/a,n/a,n/a,n/a,0,82445,n/a,n/a,n/a,detailed route after main_grt; first pass 39 min on 12 threads with 82445 violations (M2 46 % of them: eolKeepOut 20253 and shorts 10866); second pass at 30 % after 17 min with 72125; stopped
-main_route,2fe0e43,route,n/a,n/a,n/a,n/a,0,42605,n/a,n/a,n/a,two detailed routing passes on 12 threads in 1 h 58 min (82445 then 42605 violations: M2 eolKeepOut 10509 and shorts 4948); filled and streamed to GDS (856519 vias in database and GDS; check_gds passes)
+main_route,229e0ad,route,n/a,n/a,n/a,n/a,0,42605,n/a,n/a,n/a,two detailed routing passes on 12 threads in 1 h 58 min (82445 then 42605 violations: M2 eolKeepOut 10509 and shorts 4948); filled at 7723b5d and streamed to GDS at b99085f (856519 vias in database and GDS; check_gds passes)
