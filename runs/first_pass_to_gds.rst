@@ -109,9 +109,52 @@ on twelve threads), fills the rows, writes the GDS from that database, and runs 
 The filler placer refused RVT fill beside LVT implant (``DPL-0050 No fillers found for LVTN``), so each
 flavour now gets its own fillers.
 
-@SIGNOFF@
+Sign-off
+--------
+
+``signoff run signoff/ppe.toml -j 12 --record`` ran whole on the filled database in 23 minutes and ended
+with SIGNOFF FAIL: 22 checks passed, and routing, DRC, LVS, slack, electrical and IR drop failed. Its figures
+are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+  fail setup/func/SS: -0.028504 ns (at least 0), execute.alu1.rotate_select[0][3]$_SDFF_PN0_/QN to dir_write_data[41]$_DFF_P_/D; 51 of 17813 endpoints miss, by 0.4727 ns in all
+  fail hold/func/FF: -0.013411 ns (at least 0), dir_result_entry[1]$_DFF_P_/QN to execute.regfile.entry[257]$_DFF_P_/D; 3 of 17811 endpoints miss, by 0.02037 ns in all
+  fail slew/func/SS: 92 pins over; worst _50723_/A 0.4055 ns (at most 0.32), _50724_/A 0.4054 ns (at most 0.32)
+  fail drop/VSS: 6.0451 % (at most 2.4), 38.1 mV at ring.data_a[50]$_DFF_P_ (42.849, 4.86)
+  fail drop/VDD: 5.3373 % (at most 2.4), 33.6 mV at ring.data_a[26]$_DFF_P_ (44.199, 3.51)
+  fail shorts: 790 shorts: VDD to VSS to _00036_ to _00049_, net18624 to ring_in[126], ring_in[116] to ring_in[137], ...
+  fail rules/Lef58EolKeepOut/M2: 10367 in .../routing/violations.txt
+  SIGNOFF FAIL ppe (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, electrical
+
+=============================  ==========================  ==========================
+Figure                         Clock tree, flow estimate   Routed, sign-off
+=============================  ==========================  ==========================
+Setup WNS, func, SS            -0.8 ps                     -28.5 ps (51 endpoints)
+Hold WNS, FF                   met                         -13.4 ps (3 endpoints)
+Mean core_clk arrival, SS      469 ps                      439 ps
+Port skew                      not measured                61 ps (clocks check passes)
+Instances                      47,839                      50,980
+Utilization                    56.1 %                      57.1 %
+Full-load power                not measured                18.07 mW (6.36 mW SRAMs)
+Leakage at SS                  0.235 mW                    0.332 mW
+Static IR drop                 not measured                6.05 % VSS, 5.34 % VDD
+=============================  ==========================  ==========================
+
+The setup and hold misses are a few tens of picoseconds and belong to the ECO once the route is clean. The
+slew misses, the DRC markers and the LVS shorts sit at the router's unresolved violations. The IR drop is a
+fault of the grid itself: the worst point lies in the ring band 4 um above the die's south edge, about 20 um
+from the nearest bump of each rail, where the ring's flops switch at 1 GHz.
 
 What failed or went unchecked
 -----------------------------
 
-@MISSES@
+- Routing, DRC, LVS, slack, electrical and IR drop fail, each listed in ``signoff/pending`` with its figure.
+- The DRC deck ran on 59 of the die's 294 windows, as the command chooses, and 54,425 markers in 17 rules
+  that stock blocks break too are not judged.
+- The own checks of ``make signoff`` (scan shift, four-state reset, SRAM idle, power configuration, power
+  ratios, layout figures) and the hand-off views were started on the final database, but this pass ended
+  before they finished. Their figures in the README are from the first clock-tree database.
+- The power ratios on that database miss their targets (17.1 % idle, 44.5 % at a quarter load).
+- The ECO stage has not run, because it needs a clean route.
+- The SRAM views are typical-only, so SRAM timing, power and IR figures are estimates.

@@ -1,0 +1,24 @@
+name,figure,value
+ppe,bench_contexts,6
+ppe,bench_idle_end_ns,10974.4
+ppe,bench_idle_start_ns,974.375
+ppe,bench_message_cycles,8
+ppe,bench_quarter_end_ns,9479.38
+ppe,bench_quarter_message_cycles,31.9149
+ppe,bench_quarter_start_ns,1979.38
+ppe,bench_workload_end_ns,18229.4
+ppe,bench_workload_start_ns,3229.38
+ppe,cell_area_um2,7667.68
+ppe,core_area_um2,25474.2
+ppe,die_area_um2,26901.8
+ppe,excepted_endpoints,1434
+ppe,exceptions,8
+ppe,hold_slack_ns,-0.013411
+ppe,max_delays_ns,12.25
+ppe,message_rate_vs_stated,1
+ppe,period_ns,1.25
+ppe,power_mw,18.0707
+ppe,setup_slack_ns,-0.028504
+ppe,synth_cells,38855
+ppe,timed_endpoints,36980
+ppe,wire_length_um,663832

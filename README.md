@@ -6,38 +6,42 @@ hardware contexts against a 1,024-entry sparse directory with SEC-DED, and sends
 handlers build out of its south edge. A 528-bit segment of the data mover's ring crosses the block from west
 to east on its own 1 GHz clock. The block is flat, in ASAP7, at 800 MHz, with ten SRAM macros.
 
-![Placed block](doc/images/ppe_placed.png)
+![Routed block](doc/images/ppe_routed.png)
 
-The picture is the placed block of the previous outline, before the clock tree: microcode banks north-west,
-inbound queue north centre, directory ways north-east, egress queue south centre and the ring ranks in the
-south band.
+The picture is the routed block (`make doc-image`): microcode banks north-west, inbound queue north centre,
+directory ways north-east, egress queue south centre and the ring ranks in the south band.
 
-The design is **not signed off**. It is taken through the clock trees and global routing at the frozen
-outline. Detailed routing does not converge yet, and the GDS, a whole sign-off run and the power and IR
-figures on the routed database are the next work. The RTL is frozen as of commit `e3ff5bb`, its last change; later RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. The first pass to GDS ran `signoff run signoff/ppe.toml` whole on a routed
+database whose detailed routing was stopped after two passes. The verdict was SIGNOFF FAIL: 22 checks passed,
+and routing, DRC, LVS, slack, electrical and IR drop failed. Each miss stands in `signoff/pending`. The RTL
+is frozen as of commit `e3ff5bb`, its last change, and later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
-Figures name their run in the table of runs (`runs/runs.csv`) and the run record *First pass to GDS at six
-contexts*. Clock-tree figures come from commit `07a1244`, with the flow's own estimates at SS and FF,
-placement parasitics, 5 % OCV and the specification's uncertainty. SRAM timing and power rest on
-typical-only views and the requirements' per-macro figures, and are estimates.
+Figures come from the whole sign-off run on the database of commit `b99085f` (runs `main_route` and the
+sign-off figures in `runs/signoff.csv`, run record *First pass to GDS at six contexts*) unless a row names
+another run of the table of runs. Timing is sign-off's, at SS and FF with extracted
+parasitics, 5 % OCV and the specification's uncertainty. SRAM timing and power rest on typical-only views
+and the requirements' per-macro figures, and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup, func | WNS >= 0 at SS | -0.8 ps (4 endpoints) after the clock tree; -7.6 ps after global routing | `main_cts_2`, `main_grt`, flow estimates |
-| Fabric clock setup, func | WNS >= 0 at SS | +97.4 ps after the clock tree | `main_cts_2` |
-| Setup, shift | WNS >= 0 | +6,278.0 ps core, +6,127.4 ps fabric after the clock tree | `main_cts_2` |
-| Hold, both modes, SS and FF | >= 0 | met after the clock tree (3,579 hold buffers); -35.9 ps after global routing | `main_cts_2`, `main_grt` |
-| Routing | no violation | 82,445 after the first detailed pass | `main_route_12` |
-| Throughput at 6 contexts | one message per 8 cycles | 8.000 cycles per message | bench `test=workload` |
-| SLVT share | at most 25 % of instances | 2.7 % (1,286 of 47,839) | `main_cts_2` |
-| Instances (fill and taps aside) | about 50,000 | 47,839 after the clock tree | `main_cts_2` |
-| Utilization | 53 % after global placement | 52.9 % (56.1 % after the clock tree) | `outline_6`, `main_cts_2` |
+| Setup, func, SS | WNS >= 0 | -28.5 ps on `core_clk`, 51 of 17,813 endpoints (TNS -472.7 ps) | sign-off `slack` |
+| Setup, shift, SS | WNS >= 0 | +6,242.9 ps | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | >= 0 | -13.4 ps at FF, 3 endpoints; +19.0 ps at SS | sign-off `slack` |
+| Clocks at the port registers | within 5 % of the period or 30 ps of the mean | met; mean arrival 439 ps core and 232 ps fabric at SS, port skew 61 ps, clock-pin slew 48.5 ps | sign-off `clocks` |
+| Routing, DRC, LVS | clean | 40,317 router markers; DRC markers in 14 rules; 790 shorts | sign-off `routing`, `drc`, `lvs` |
+| Slew | Liberty's limits | 92 pins over at SS (worst 0.406 ns against 0.32) | sign-off `electrical` |
+| Static IR drop at full load | at most 2.4 % (3 % at 1.25 x) | 6.05 % VSS, 5.34 % VDD | sign-off `ir` |
+| Full-load power | (none) | 18.07 mW, 6.36 mW of it SRAMs at the duty-weighted figures, 0.332 mW leakage | sign-off `power` |
+| Throughput at 6 contexts | one message per 8 cycles | 8.000 cycles per message | sign-off `bench`, `goals` |
+| Instances | about 50,000 | 50,980 placed cells, fill and taps aside | sign-off `placement` |
+| Utilization | 53 % after global placement | 52.9 % (57.1 % final) | `outline_6`, sign-off `placement` |
+| SLVT share | at most 25 % of instances | 2.7 % after the clock tree | `main_cts_2` |
 | Idle core-clock cell power | at most 15 % of full load | 17.1 % on the first clock-tree database, placement parasitics | `make power-ratio` on `main_6_cts` |
 | Quarter-load core-clock cell power | at most 40 % of full load | 44.5 % on the same database | `make power-ratio` on `main_6_cts` |
 | No SRAM enabled in an idle cycle | none | none in 8,000 idle cycles, RTL and netlist | `make sram-idle` on `main_6_cts` |
-| Static IR drop | at most 2.4 % at full load | not measured yet | |
 
 ## Closed and open
 
@@ -48,25 +52,35 @@ Closed:
 - RTL of every unit at six contexts, frozen as of commit `e3ff5bb`. The testbench's twelve runs pass, with
   30 of 30 mutants and 18 of 20 in control logic caught, 100 % of lines and 99.4 % of branches covered.
 - Constraints by mode, clock and interface. Scan insertion with 16 chains reordered by clock leaf after the
-  tree, both clock trees with setup and hold repair, and global routing without overflow.
-- The make targets of the hand-off views (`make views`, `make gds`) and of the project's own checks
-  (`make signoff`), each check shown failing on its bad input; they have run on a clock-tree database only.
+  tree, both clock trees, global routing without overflow, a first detailed routing pass, fill and GDS.
+- The GDS (`make gds`), checked against the database's cells and every via. The views (`make views`) and
+  the own checks are make targets, each check shown failing on its bad input.
+- In the whole sign-off run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+  crossings, placement, macros, grid, power, corners, parasitics, clocks, sdc, constrained, exceptions and
+  goals pass.
 - The outline, 200.88 x 133.92 um at 52.9 % after global placement.
 
 Open:
-- Detailed routing: the first pass leaves 82,445 violations, mostly on M2 beside the pins. Placement packs
-  cells to a density of 0.62 and the ring band carries 528 wires in 30 um, so global routing needs 88 % of
-  every layer and overflows the ring band at anything less. The next pass lowers the placement density and
-  widens the routing margin (run record *First pass to GDS at six contexts*).
-- A whole sign-off run on a routed database, with IR drop and power at the signed-off period.
-- The power ratios: 17.1 % idle and 44.5 % at a quarter load on the first clock-tree database, over their
-  15 % and 40 %. Leakage (0.35 mW), the ungated part of the tree (0.26 mW) and hold buffers on the inbound
-  data pins, which the bench drives with random data while `in_valid` is low (0.30 mW), make up the idle figure.
-- The core tree's mean insertion is 469 ps at SS, above the 300 to 350 ps of the port budgets, which costs
-  each port path about 7 ps more of derate.
+- Detailed routing: two passes leave 40,317 router markers, mostly M2 end-of-line keep-outs and shorts beside
+  the pins, and with them the DRC markers, 790 shorts in LVS and the slew misses. Placement packs cells to a
+  density of 0.62 and the ring band carries 528 wires in 30 um, so global routing needs 88 % of every layer
+  and overflows the ring band at anything less. The next pass lowers the placement density and widens the
+  routing margin (run record *First pass to GDS at six contexts*).
+- Timing: setup -28.5 ps at SS and hold -13.4 ps at FF after routing. The ECO stage (`make eco`) waits for a
+  clean route.
+- Static IR drop: 6.05 % on VSS and 5.34 % on VDD at full load, worst in the ring band near the south edge,
+  against 2.4 %. The grid between the bumps must be strengthened.
+- The power ratios: 17.1 % idle and 44.5 % at a quarter load, measured so far on the first clock-tree
+  database only, over their 15 % and 40 %. Leakage (0.35 mW), the ungated part of the tree (0.26 mW) and hold
+  buffers on the inbound data pins, which the bench drives with random data while `in_valid` is low
+  (0.30 mW), make up the idle figure.
+- The own checks of `make signoff` have run on a clock-tree database only; on the final database the run
+  of this pass did not finish them.
+- The core tree's mean insertion is 439 ps at SS, above the 300 to 350 ps of the port budgets, which costs
+  each port path about 6 ps more of derate. The clocks check passes.
 - The unit gates of the sequencer and register file, the register file's header gates and the dispatch
   table's entry gates take enables that settle late in the cycle (-114 to -194 ps before repair after the
-  tree). Repair closes them at the clock tree stage, at the cost of upsized and low-Vt cells on those paths.
+  tree). Repair closes them, at the cost of upsized and low-Vt cells on those paths.
 - Two control mutants survive because no port shows them: an SRAM enable of an unaddressed way during a raw
   access, and reset reaching the register file's unit gate, behind which no flop is reset.
 
@@ -82,7 +96,7 @@ mutants and coverage checks, the model's tests, the flow through global placemen
 clone with an empty `HOME` ran `.ci/run` in about 8 minutes on 15 cores.
 
 `make signoff` rebuilds the layout from a clean checkout as far as its inputs changed (synthesis to fill,
-about three hours), writes the GDS and views, runs `signoff run signoff/ppe.toml` whole, and then the own
+about five hours), writes the GDS and views, runs `signoff run signoff/ppe.toml` whole, and then the own
 checks, each of which is also shown failing on its bad input in `tests/cases/`:
 
 | Target | What it holds |
