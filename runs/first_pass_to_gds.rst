@@ -152,9 +152,10 @@ What failed or went unchecked
 - Routing, DRC, LVS, slack, electrical and IR drop fail, each listed in ``signoff/pending`` with its figure.
 - The DRC deck ran on 59 of the die's 294 windows, as the command chooses, and 54,425 markers in 17 rules
   that stock blocks break too are not judged.
-- The own checks of ``make signoff`` (scan shift, four-state reset, SRAM idle, power configuration, power
-  ratios, layout figures) and the hand-off views were started on the final database, but this pass ended
-  before they finished. Their figures in the README are from the first clock-tree database.
-- The power ratios on that database miss their targets (17.1 % idle, 44.5 % at a quarter load).
+- On the final database the scan shift simulation (16 of 16 chains), the four-state reset simulation, the
+  SRAM idle check and the power configuration check pass, and ``make views`` wrote every view. The power
+  ratios fail: idle 17.6 % (1.030 of 5.838 mW, 0.697 mW of it logic, mostly hold buffers on the inbound data
+  pins that the bench drives with random data) and quarter load 44.8 %, against 15 % and 40 %.
+- ``make check-layout`` and the failing-input targets were not run on the final database in this pass.
 - The ECO stage has not run, because it needs a clean route.
 - The SRAM views are typical-only, so SRAM timing, power and IR figures are estimates.

@@ -39,9 +39,10 @@ and the requirements' per-macro figures, and are estimates.
 | Instances | about 50,000 | 50,980 placed cells, fill and taps aside | sign-off `placement` |
 | Utilization | 53 % after global placement | 52.9 % (57.1 % final) | `outline_6`, sign-off `placement` |
 | SLVT share | at most 25 % of instances | 2.7 % after the clock tree | `main_cts_2` |
-| Idle core-clock cell power | at most 15 % of full load | 17.1 % on the first clock-tree database, placement parasitics | `make power-ratio` on `main_6_cts` |
-| Quarter-load core-clock cell power | at most 40 % of full load | 44.5 % on the same database | `make power-ratio` on `main_6_cts` |
-| No SRAM enabled in an idle cycle | none | none in 8,000 idle cycles, RTL and netlist | `make sram-idle` on `main_6_cts` |
+| Idle core-clock cell power | at most 15 % of full load | 17.6 % (1.030 of 5.838 mW at SS) | `make power-ratio` on the routed database |
+| Quarter-load core-clock cell power | at most 40 % of full load | 44.8 % (2.617 mW) | `make power-ratio` on the routed database |
+| No SRAM enabled in an idle cycle | none | none in 8,000 idle cycles, RTL and final netlist | `make sram-idle` |
+| Scan shift and four-state reset | every chain shifts; no control output unknown | 16 of 16 chains; no unknown output | `make scan-sim`, `make reset-sim` on the final netlist |
 
 ## Closed and open
 
@@ -70,12 +71,11 @@ Open:
   clean route.
 - Static IR drop: 6.05 % on VSS and 5.34 % on VDD at full load, worst in the ring band near the south edge,
   against 2.4 %. The grid between the bumps must be strengthened.
-- The power ratios: 17.1 % idle and 44.5 % at a quarter load, measured so far on the first clock-tree
-  database only, over their 15 % and 40 %. Leakage (0.35 mW), the ungated part of the tree (0.26 mW) and hold
-  buffers on the inbound data pins, which the bench drives with random data while `in_valid` is low
-  (0.30 mW), make up the idle figure.
-- The own checks of `make signoff` have run on a clock-tree database only; on the final database the run
-  of this pass did not finish them.
+- The power ratios on the routed database: 17.6 % idle and 44.8 % at a quarter load, over their 15 % and
+  40 %. Of the idle 1.030 mW, 0.697 mW is logic (mostly hold buffers on the inbound data pins, which the bench
+  drives with random data while `in_valid` is low), 0.362 mW leakage and 0.270 mW the ungated part of the tree.
+- `make check-layout` had not finished on the final database when this pass ended; its figures (SLVT share,
+  insertion and skew per mode and corner) are from the clock-tree database.
 - The core tree's mean insertion is 439 ps at SS, above the 300 to 350 ps of the port budgets, which costs
   each port path about 6 ps more of derate. The clocks check passes.
 - The unit gates of the sequencer and register file, the register file's header gates and the dispatch
