@@ -156,6 +156,8 @@ What failed or went unchecked
   SRAM idle check and the power configuration check pass, and ``make views`` wrote every view. The power
   ratios fail: idle 17.6 % (1.030 of 5.838 mW, 0.697 mW of it logic, mostly hold buffers on the inbound data
   pins that the bench drives with random data) and quarter load 44.8 %, against 15 % and 40 %.
-- ``make check-layout`` and the failing-input targets were not run on the final database in this pass.
+- ``make check-layout`` passes on the final database: SLVT 3.3 %, 52.9 % utilization after global placement
+  (57.1 % final), core_clk skew 135.5 ps at FF over all sinks, ring flops within 10.9 ps of both ranks' mean.
+- The failing-input targets of the own checks were not rerun on the final database in this pass.
 - The ECO stage has not run, because it needs a clean route.
 - The SRAM views are typical-only, so SRAM timing, power and IR figures are estimates.

@@ -38,7 +38,8 @@ and the requirements' per-macro figures, and are estimates.
 | Throughput at 6 contexts | one message per 8 cycles | 8.000 cycles per message | sign-off `bench`, `goals` |
 | Instances | about 50,000 | 50,980 placed cells, fill and taps aside | sign-off `placement` |
 | Utilization | 53 % after global placement | 52.9 % (57.1 % final) | `outline_6`, sign-off `placement` |
-| SLVT share | at most 25 % of instances | 2.7 % after the clock tree | `main_cts_2` |
+| SLVT share | at most 25 % of instances | 3.3 % | `make check-layout` on the routed database |
+| Ring ranks | every ring flop within 30 ps of both ranks' mean | farthest 10.9 ps at SS | `make check-layout` |
 | Idle core-clock cell power | at most 15 % of full load | 17.6 % (1.030 of 5.838 mW at SS) | `make power-ratio` on the routed database |
 | Quarter-load core-clock cell power | at most 40 % of full load | 44.8 % (2.617 mW) | `make power-ratio` on the routed database |
 | No SRAM enabled in an idle cycle | none | none in 8,000 idle cycles, RTL and final netlist | `make sram-idle` |
@@ -74,8 +75,8 @@ Open:
 - The power ratios on the routed database: 17.6 % idle and 44.8 % at a quarter load, over their 15 % and
   40 %. Of the idle 1.030 mW, 0.697 mW is logic (mostly hold buffers on the inbound data pins, which the bench
   drives with random data while `in_valid` is low), 0.362 mW leakage and 0.270 mW the ungated part of the tree.
-- `make check-layout` had not finished on the final database when this pass ended; its figures (SLVT share,
-  insertion and skew per mode and corner) are from the clock-tree database.
+- The failing-input targets of the own checks (`make signoff` runs them) were not rerun on the final
+  database in this pass.
 - The core tree's mean insertion is 439 ps at SS, above the 300 to 350 ps of the port budgets, which costs
   each port path about 6 ps more of derate. The clocks check passes.
 - The unit gates of the sequencer and register file, the register file's header gates and the dispatch
