@@ -62,3 +62,10 @@ load_ff = 10.0
 figure = "message_rate_vs_stated"
 value = "max(8.0, 32.0 / bench_contexts) / bench_message_cycles"
 min = 1.0
+
+# OUTLINE
+# fixed at RTL freeze: 200.88 x 133.92 um, 1.5:1, long side west to east, 53 % utilization after global placement
+[[goal]]
+figure = "die_area_um2"
+min = 26900.0
+max = 26903.0
