@@ -51,3 +51,37 @@ sram-idle-fails:
 checks-sim: scan-sim reset-sim sram-idle
 
 checks-sim-fails: scan-sim-fails reset-sim-fails sram-idle-fails
+
+# WHITE-BOX BENCH
+# The top-level bench runs with monitors bound inside the engine, as the extra bench of signoff/ppe.toml. It
+# must pass on the RTL and fail on each patched copy of tests/cases/whitebox_*.patch, run with the plusargs
+# of its .args file and reporting every line of its .expected file.
+WHITEBOX = build/checks_sim/whitebox
+WHITEBOX_BENCH = tb/ppe_tb_pkg.sv tb/ppe_tb.sv tb/ppe_whitebox_tb.sv
+WHITEBOX_MODELS = $(sort $(wildcard models/*.v)) tests/unit/ICGx1_ASAP7_75t_R.sv
+WHITEBOX_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --x-initial unique --x-assign unique --top-module ppe_whitebox_tb -o bench
+
+.PHONY: whitebox-fails
+
+whitebox-fails:
+	@rm -rf $(WHITEBOX) && mkdir -p $(WHITEBOX)
+	@$(WHITEBOX_VERILATOR) --Mdir $(WHITEBOX)/clean $(WHITEBOX_MODELS) $(RTL_FILES) $(WHITEBOX_BENCH) \
+	  > $(WHITEBOX)/clean.build.log 2>&1 || { tail -20 $(WHITEBOX)/clean.build.log; exit 1; }
+	@for patch in tests/cases/whitebox_*.patch; do \
+	  name=$$(basename $${patch%.patch}); work=$(WHITEBOX)/$$name; \
+	  mkdir -p $$work && cp -r rtl $$work/ && patch -s -d $$work -p1 < $$patch || exit 1; \
+	  $(WHITEBOX_VERILATOR) --Mdir $$work/obj $(WHITEBOX_MODELS) $(addprefix $$work/,$(RTL_FILES)) $(WHITEBOX_BENCH) \
+	    > $$work/build.log 2>&1 || { tail -20 $$work/build.log; exit 1; }; \
+	  $(WHITEBOX)/clean/bench $$(cat tests/cases/$$name.args) > $$work/clean.log 2>&1; \
+	  grep -v '^- ' $$work/clean.log | grep -v '^$$' | tail -1 | grep -qx 'BENCH PASS' \
+	    || { tail -5 $$work/clean.log; echo "the white-box bench fails on the RTL with $$(cat tests/cases/$$name.args)"; exit 1; }; \
+	  if $$work/obj/bench $$(cat tests/cases/$$name.args) > $$work/run.log 2>&1 \
+	      && ! grep -q 'BENCH FAIL' $$work/run.log; then \
+	    echo "the white-box bench passed $$patch"; exit 1; fi; \
+	  grep '^FAIL' $$work/run.log | head -3; \
+	  while read -r expected; do \
+	    grep -qF -- "$$expected" $$work/run.log || { echo "not reported: $$expected"; exit 1; }; \
+	  done < tests/cases/$$name.expected; \
+	  echo "the white-box bench fails on $$patch as expected"; \
+	done
