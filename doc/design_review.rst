@@ -57,7 +57,8 @@ sign-off command, the project's own scripts and the Murphi models.
        ``out_valid`` came up unknown from a random start.
      - high
      - Every clock-gate enable is ORed with the synchronised reset.
-     - ``test=reset_core`` from a random start, four-state reset simulation
+     - ``test=reset_core`` from a random start, four-state reset simulation, white-box bench (every clock
+       gate open in each core reset cycle)
    * - L2
      - Register and bank gates without ``scan_en`` on their test pin left most register-file flops unclocked
        during shift.

@@ -51,8 +51,9 @@ Closed:
 - Specification, interface, design review and integration notes in `doc/`.
 - Murphi models of the protocol and the directory pipeline (`make model`, outside CI).
 - Python reference model with its tests (`tests/test_model.py`).
-- RTL of every unit at six contexts, frozen as of commit `e3ff5bb`. The testbench's twelve runs pass, with
-  30 of 30 mutants and 18 of 20 in control logic caught, 100 % of lines and 99.4 % of branches covered.
+- RTL of every unit at six contexts, frozen as of commit `e3ff5bb`. The testbench's twelve runs pass, and
+  with the white-box bench 30 of 30 mutants and 20 of 20 in control logic are caught (18 of 20 by the
+  testbench alone), with 100 % of lines and 99.4 % of branches covered.
 - Constraints by mode, clock and interface. Scan insertion with 16 chains reordered by clock leaf after the
   tree, both clock trees, global routing without overflow, a first detailed routing pass, fill and GDS.
 - The GDS (`make gds`), checked against the database's cells and every via. The views (`make views`) and
@@ -82,8 +83,9 @@ Open:
 - The unit gates of the sequencer and register file, the register file's header gates and the dispatch
   table's entry gates take enables that settle late in the cycle (-114 to -194 ps before repair after the
   tree). Repair closes them, at the cost of upsized and low-Vt cells on those paths.
-- Two control mutants survive because no port shows them: an SRAM enable of an unaddressed way during a raw
-  access, and reset reaching the register file's unit gate, behind which no flop is reset.
+- A release counts the testbench alone, which leaves two control mutants that no port shows: an SRAM enable
+  of an unaddressed way during a raw access, and reset reaching the register file's unit gate. The
+  white-box bench catches both.
 
 ## Building and testing
 
@@ -95,6 +97,15 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 mutants and coverage checks, the model's tests, the flow through global placement with its checks,
 `signoff run --early` on the placed database, and the floorplan and scan check with its failing case. A clean
 clone with an empty `HOME` ran `.ci/run` in about 8 minutes on 15 cores.
+
+The white-box bench (`tb/ppe_whitebox_tb.sv`) runs the testbench with monitors bound to the directory
+macros and to every clock gate cell, so they are found in the RTL and in the flattened netlist of the
+mutant check alike. In every core cycle the ways must be enabled all four for one set (a lookup read or a
+sweep write of zero), one alone (a drain, or the next raw entry packet taken at `in_*`, with its set, way
+and value), or not at all. In every cycle in which the core domain is in reset, as the interface note gives
+its edges, every clock gate's enable must be high. The sign-off configuration lists it as an extra bench
+with four runs, so mutants and coverage count it. `make whitebox-fails` builds it on the RTL and on the
+patched copies in `tests/cases/whitebox_*.patch`, and expects it to pass on the first and fail on each copy.
 
 `make signoff` rebuilds the layout from a clean checkout as far as its inputs changed (synthesis to fill,
 about five hours), writes the GDS and views, runs `signoff run signoff/ppe.toml` whole, and then the own
