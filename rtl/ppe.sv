@@ -72,6 +72,8 @@ module ppe
   logic [2:0]          dispatch_context;
   logic [127:0]        dispatch_header;
   logic [8:0]          dispatch_pc;
+  logic                window_ahead;
+  logic                grant_ahead;
   logic [CONTEXTS-1:0] context_idle;
   logic                pipeline_empty;
   logic                pending_empty;
@@ -102,6 +104,8 @@ module ppe
     .dispatch_context(dispatch_context),
     .dispatch_header(dispatch_header),
     .dispatch_pc(dispatch_pc),
+    .window_ahead(window_ahead),
+    .grant_ahead(grant_ahead),
     .context_idle(context_idle),
     .pipeline_empty(pipeline_empty),
     .pending_empty(pending_empty),
@@ -129,6 +133,7 @@ module ppe
   logic [7:0]   dir_read_set;
   logic [27:0]  dir_read_tag;
   logic         dir_result_valid;
+  logic         result_ahead;
   logic [63:0]  dir_result_entry;
   logic [63:0]  dir_result_status;
   logic         dir_write;
@@ -145,6 +150,8 @@ module ppe
     .dispatch_context(dispatch_context),
     .dispatch_header(dispatch_header),
     .dispatch_pc(dispatch_pc),
+    .window_ahead(window_ahead),
+    .grant_ahead(grant_ahead),
     .context_idle(context_idle),
     .pipeline_empty(pipeline_empty),
     .code_write(code_write),
@@ -158,6 +165,7 @@ module ppe
     .dir_read_set(dir_read_set),
     .dir_read_tag(dir_read_tag),
     .dir_result_valid(dir_result_valid),
+    .result_ahead(result_ahead),
     .dir_result_entry(dir_result_entry),
     .dir_result_status(dir_result_status),
     .dir_write(dir_write),
@@ -177,6 +185,7 @@ module ppe
     .dir_read_set(dir_read_set),
     .dir_read_tag(dir_read_tag),
     .dir_result_valid(dir_result_valid),
+    .result_ahead(result_ahead),
     .dir_result_entry(dir_result_entry),
     .dir_result_status(dir_result_status),
     .dir_write(dir_write),

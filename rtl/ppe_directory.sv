@@ -8,6 +8,7 @@ module ppe_directory (
   input  logic [7:0]  dir_read_set,
   input  logic [27:0] dir_read_tag,
   output logic        dir_result_valid,
+  output logic        result_ahead,            // a result in the next cycle
   output logic [63:0] dir_result_entry,
   output logic [63:0] dir_result_status,
 
@@ -317,6 +318,7 @@ module ppe_directory (
   end
 
   assign dir_result_status = {55'd0, result_status};
+  assign result_ahead = lookup_valid;
 
   always_ff @(posedge unit_clock) begin
     if (!rst_n) begin

@@ -14,6 +14,8 @@ module ppe_dispatch
   output logic [2:0]          dispatch_context,
   output logic [127:0]        dispatch_header,
   output logic [8:0]          dispatch_pc,
+  output logic                window_ahead,    // a window entry in the next cycle
+  output logic                grant_ahead,     // and the enable bit set with it
 
   input  logic [CONTEXTS-1:0] context_idle,
   input  logic                pipeline_empty,
@@ -97,11 +99,21 @@ module ppe_dispatch
   logic                    staging_clk;
   logic [63:0]             staged_low;
 
+  logic                    table_pending;
+  logic [TYPES-1:0]        table_select;
+  logic                    table_stage_clk;
+  logic [5:0]              staged_index;
+  logic                    staged_valid;
+  logic [8:0]              staged_start;
+
+  logic [WINDOW-1:0]       valid_next;
+  logic                    enable_next;
+
   // UNIT GATE
   ppe_clock_gate unit_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable((|entry_valid) | queue_valid | arriving | dispatch_push),
+    .enable((|entry_valid) | queue_valid | arriving | dispatch_push | table_pending),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
@@ -146,10 +158,12 @@ module ppe_dispatch
 
   assign arrival_type = queue_header[TYPE_MSB:TYPE_LSB];
 
-  // A dispatch-table write in the arrival cycle is forwarded to the arriving header.
+  // A dispatch-table write in the arrival cycle, or one still staged, is forwarded to the arriving header.
   always_comb begin
     if (table_write & (table_index == arrival_type)) begin
       arrival_pc = written_pc;
+    end else if (table_pending & (staged_index == arrival_type)) begin
+      arrival_pc = staged_valid ? staged_start : 9'd0;
     end else if (table_valid[arrival_type]) begin
       arrival_pc = table_start[arrival_type];
     end else begin
@@ -300,9 +314,7 @@ module ppe_dispatch
       enable_bit <= 1'b0;
       answer_wait <= 1'b0;
     end else begin
-      if (act & (head_op == CONFIG_CONTROL)) begin
-        enable_bit <= picked_header[0];
-      end
+      enable_bit <= enable_next;
       if (raw_read) begin
         answer_wait <= 1'b1;
       end else if (raw_read_valid) begin
@@ -323,6 +335,41 @@ module ppe_dispatch
     staged_low <= picked_header[63:0];
   end
 
+  // TABLE WRITE STAGING
+  // A table write is held here for one cycle and lands in its entry at the next edge, so that each
+  // entry gate takes its enable straight from a flop. The decoded action is too late for 64 gates.
+  ppe_clock_gate table_stage_gate (
+    .clk(unit_clk),
+    .rst_n(rst_n),
+    .enable(table_write | table_pending),
+    .scan_en(scan_en),
+    .gated_clk(table_stage_clk)
+  );
+
+  always_ff @(posedge table_stage_clk) begin
+    if (!rst_n) begin
+      table_select <= '0;
+    end else begin
+      for (int e = 0; e < TYPES; e++) begin
+        table_select[e] <= table_write & (table_index == 6'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge table_stage_clk) begin
+    staged_index <= table_index;
+    staged_valid <= picked_header[CONFIG_VALID_BIT];
+    staged_start <= picked_header[8:0];
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      table_pending <= 1'b0;
+    end else begin
+      table_pending <= table_write;
+    end
+  end
+
   // DISPATCH TABLE
   for (genvar e = 0; e < TYPES; e++) begin : table_entry
     logic entry_clk;
@@ -332,7 +379,7 @@ module ppe_dispatch
     ppe_clock_gate entry_gate (
       .clk(unit_clk),
       .rst_n(rst_n),
-      .enable(table_write & (table_index == 6'(e))),
+      .enable(table_select[e]),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -341,12 +388,12 @@ module ppe_dispatch
       if (!rst_n) begin
         valid_bit <= 1'b0;
       end else begin
-        valid_bit <= picked_header[CONFIG_VALID_BIT];
+        valid_bit <= staged_valid;
       end
     end
 
     always_ff @(posedge entry_clk) begin
-      start <= picked_header[8:0];
+      start <= staged_start;
     end
 
     assign table_valid[e] = valid_bit;
@@ -385,6 +432,17 @@ module ppe_dispatch
       dispatch_push <= push_load;
     end
   end
+
+  // NEXT CYCLE
+  // The sequencer and register file register their gate enables from these, because a grant or a
+  // code write needs a window entry and a grant also the enable bit.
+  for (genvar i = 0; i < WINDOW; i++) begin : next_entry
+    assign valid_next[i] = (entry_valid[i] & ~(remove & pick[i])) | (arriving & fill[i]);
+  end
+
+  assign enable_next = (act & (head_op == CONFIG_CONTROL)) ? picked_header[0] : enable_bit;
+  assign window_ahead = |valid_next;
+  assign grant_ahead = window_ahead & enable_next;
 
   // CHECKS
   // Checks start after the first reset, because the state before it is undefined. The flag feeds

@@ -10,6 +10,8 @@ module ppe_execute
   input  logic [CONTEXT_BITS-1:0]      dispatch_context,
   input  logic [HEADER_BITS-1:0]       dispatch_header,
   input  logic [PC_BITS-1:0]           dispatch_pc,
+  input  logic                         window_ahead,
+  input  logic                         grant_ahead,
   output logic [CONTEXTS-1:0]          context_idle,
   output logic                         pipeline_empty,
 
@@ -26,6 +28,7 @@ module ppe_execute
   output logic [7:0]                   dir_read_set,
   output logic [27:0]                  dir_read_tag,
   input  logic                         dir_result_valid,
+  input  logic                         result_ahead,
   input  logic [ENTRY_BITS-1:0]        dir_result_entry,
   input  logic [ENTRY_BITS-1:0]        dir_result_status,
   output logic                         dir_write,
@@ -60,12 +63,15 @@ module ppe_execute
   logic [3:0] unused_field;
 
   // S4 WRITE
-  logic                      write_active;
+  logic                      write_ahead;
   logic [CONTEXTS-1:0][7:0]  write_enable;
   logic [7:0]                write_port1;
   logic [CONTEXTS-1:0]       result_context;
   logic [63:0]               result0;
   logic [63:0]               result1;
+
+  // NEXT CYCLE
+  logic [CONTEXTS-1:0]       idle_ahead;
 
   ppe_sequencer sequencer (
     .clk(clk),
@@ -74,7 +80,9 @@ module ppe_execute
     .dispatch_valid(dispatch_valid),
     .dispatch_context(dispatch_context),
     .dispatch_pc(dispatch_pc),
+    .window_ahead(window_ahead),
     .context_idle(context_idle),
+    .idle_ahead(idle_ahead),
     .pipeline_empty(pipeline_empty),
     .code_write(code_write),
     .code_address(code_address),
@@ -96,7 +104,7 @@ module ppe_execute
     .result_clk(result_clk),
     .branch_flag(branch_flag),
     .branch_field(branch_field),
-    .write_active(write_active),
+    .write_ahead(write_ahead),
     .write_enable(write_enable),
     .write_port1(write_port1),
     .result_context(result_context),
@@ -111,9 +119,9 @@ module ppe_execute
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .dispatch_valid(dispatch_valid),
-    .dispatch_context(dispatch_context),
     .dispatch_header(dispatch_header),
+    .grant_ahead(grant_ahead),
+    .idle_ahead(idle_ahead),
     .read_context(read_context),
     .source_a(source_a),
     .source_b(source_b),
@@ -127,12 +135,13 @@ module ppe_execute
     .message_set(dir_read_set),
     .message_tag(dir_read_tag),
     .status_way(status_way),
-    .write_active(write_active),
+    .write_ahead(write_ahead),
     .write_enable(write_enable),
     .write_port1(write_port1),
     .result0(result0),
     .result1(result1),
     .dir_result_valid(dir_result_valid),
+    .result_ahead(result_ahead),
     .result_context(result_context),
     .dir_result_entry(dir_result_entry),
     .dir_result_status(dir_result_status[8:0])

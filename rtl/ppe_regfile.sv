@@ -6,9 +6,9 @@ module ppe_regfile
   input  logic                         rst_n,
   input  logic                         scan_en,
 
-  input  logic                         dispatch_valid,
-  input  logic [CONTEXT_BITS-1:0]      dispatch_context,
   input  logic [HEADER_BITS-1:0]       dispatch_header,
+  input  logic                         grant_ahead,      // a grant is possible in the next cycle
+  input  logic [CONTEXTS-1:0]          idle_ahead,       // context idle flags of the next cycle
 
   input  logic [CONTEXTS-1:0]          read_context,     // S2, one-hot
   input  logic [13:0]                  source_a,         // one-hot by operand source code
@@ -24,16 +24,45 @@ module ppe_regfile
   output logic [27:0]                  message_tag,
   output logic [1:0]                   status_way,
 
-  input  logic                         write_active,     // S4
+  input  logic                         write_ahead,      // S3, an S4 register write next cycle
   input  logic [CONTEXTS-1:0][7:0]     write_enable,
   input  logic [7:0]                   write_port1,
   input  logic [63:0]                  result0,
   input  logic [63:0]                  result1,
   input  logic                         dir_result_valid,
+  input  logic                         result_ahead,     // S3, a directory result next cycle
   input  logic [CONTEXTS-1:0]          result_context,   // S4, one-hot
   input  logic [63:0]                  dir_result_entry,
   input  logic [8:0]                   dir_result_status
 );
+
+  // GATE ENABLES
+  // The dispatcher grants the lowest idle context, so a header can only load into the context that
+  // will be the lowest idle one in the next cycle. Each enable is registered one cycle ahead, since
+  // the grant settles too late for a gate. A header register may then also load in a cycle without a
+  // grant, but only while its context is idle, when nothing reads it.
+  logic                unit_enable;
+  logic [CONTEXTS-1:0] header_enable;
+  logic [CONTEXTS-1:0] lowest_idle;
+
+  always_comb begin
+    lowest_idle = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (idle_ahead[c]) begin
+        lowest_idle = CONTEXTS'(1) << c;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_enable <= 1'b0;
+      header_enable <= '0;
+    end else begin
+      unit_enable <= (grant_ahead & (|idle_ahead)) | write_ahead | result_ahead;
+      header_enable <= {CONTEXTS{grant_ahead}} & lowest_idle;
+    end
+  end
 
   // UNIT CLOCK
   logic unit_clk;
@@ -41,7 +70,7 @@ module ppe_regfile
   ppe_clock_gate unit_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(dispatch_valid | write_active | dir_result_valid),
+    .enable(unit_enable),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
@@ -89,7 +118,7 @@ module ppe_regfile
     ppe_clock_gate header_gate (
       .clk(unit_clk),
       .rst_n(rst_n),
-      .enable(dispatch_valid & (dispatch_context == CONTEXT_BITS'(c))),
+      .enable(header_enable[c]),
       .scan_en(scan_en),
       .gated_clk(header_clk)
     );

@@ -9,7 +9,9 @@ module ppe_sequencer
   input  logic                         dispatch_valid,
   input  logic [CONTEXT_BITS-1:0]      dispatch_context,
   input  logic [PC_BITS-1:0]           dispatch_pc,
+  input  logic                         window_ahead,     // a window entry in the next cycle
   output logic [CONTEXTS-1:0]          context_idle,
+  output logic [CONTEXTS-1:0]          idle_ahead,
   output logic                         pipeline_empty,
 
   input  logic                         code_write,
@@ -36,7 +38,7 @@ module ppe_sequencer
   input  logic                         branch_flag,
   input  logic [3:0]                   branch_field,
 
-  output logic                         write_active,
+  output logic                         write_ahead,
   output logic [CONTEXTS-1:0][7:0]     write_enable,
   output logic [7:0]                   write_port1,
   output logic [CONTEXTS-1:0]          result_context,
@@ -48,15 +50,13 @@ module ppe_sequencer
 );
 
   // UNIT CLOCK
-  // The gate opens for a grant or a code write from the dispatcher and otherwise runs on its own
-  // registered activity, which covers every busy context and every valid stage.
-  logic active;
+  logic unit_enable;
   logic unit_clk;
 
   ppe_clock_gate unit_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(dispatch_valid | code_write | active),
+    .enable(unit_enable),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
@@ -111,6 +111,7 @@ module ppe_sequencer
   end
 
   assign idle_next = (context_idle & ~granted) | ending;
+  assign idle_ahead = idle_next;
 
   // CONTEXT STATE
   always_ff @(posedge unit_clk) begin
@@ -369,20 +370,20 @@ module ppe_sequencer
   // S4 CONTROL
   logic s4_dir_read;
 
+  assign write_ahead = s3_valid & (s3_write0 | s3_write1);
+
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
       s4_dir_read <= 1'b0;
       push_valid <= 1'b0;
       dir_write <= 1'b0;
-      write_active <= 1'b0;
       write_enable <= '0;
     end else begin
       s4_valid <= s3_valid;
       s4_dir_read <= s3_valid & s3_dir_read;
       push_valid <= s3_valid & s3_push;
       dir_write <= s3_valid & s3_dir_write;
-      write_active <= s3_valid & (s3_write0 | s3_write1);
       for (int c = 0; c < CONTEXTS; c++) begin
         for (int r = 0; r < 8; r++) begin
           write_enable[c][r] <= s3_valid & s3_context[c] & ((s3_write0 & (s3_dest0 == 3'(r))) | (s3_write1 & (s3_dest1 == 3'(r))));
@@ -400,12 +401,15 @@ module ppe_sequencer
     end
   end
 
-  // ACTIVITY
-  always_ff @(posedge unit_clk) begin
+  // UNIT ENABLE
+  // The enable is a flop on the free-running clock, set one cycle ahead for a window entry (which
+  // any grant or code write needs), a busy context or a valid stage. The grant itself is decided too
+  // late in its cycle to reach the gate.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active <= 1'b0;
+      unit_enable <= 1'b0;
     end else begin
-      active <= ~&idle_next | issue | s1_valid | s2_valid | s3_valid;
+      unit_enable <= window_ahead | ~&idle_next | issue | s1_valid | s2_valid | s3_valid;
     end
   end
 
