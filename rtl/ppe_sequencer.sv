@@ -61,6 +61,50 @@ module ppe_sequencer
     .gated_clk(unit_clk)
   );
 
+  // STATE, FETCH AND S4 CLOCKS
+  // While one handler runs, its instruction moves through a different stage in each cycle, so the
+  // unit clock stays on. These gates below it clock each group only in the cycles that can change it.
+  logic state_enable;
+  logic pc_enable;
+  logic fetch_enable;
+  logic control_enable;
+  logic state_clk;
+  logic pc_clk;
+  logic fetch_clk;
+  logic control_clk;
+
+  ppe_clock_gate state_gate (
+    .clk(unit_clk),
+    .rst_n(rst_n),
+    .enable(state_enable),
+    .scan_en(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  ppe_clock_gate pc_gate (
+    .clk(unit_clk),
+    .rst_n(rst_n),
+    .enable(pc_enable),
+    .scan_en(scan_en),
+    .gated_clk(pc_clk)
+  );
+
+  ppe_clock_gate fetch_gate (
+    .clk(unit_clk),
+    .rst_n(rst_n),
+    .enable(fetch_enable),
+    .scan_en(scan_en),
+    .gated_clk(fetch_clk)
+  );
+
+  ppe_clock_gate control_gate (
+    .clk(unit_clk),
+    .rst_n(rst_n),
+    .enable(control_enable),
+    .scan_en(scan_en),
+    .gated_clk(control_clk)
+  );
+
   // STAGE VALIDS
   logic s1_valid;
   logic s2_valid;
@@ -103,6 +147,7 @@ module ppe_sequencer
   logic [CONTEXTS-1:0] issuing;
   logic [CONTEXTS-1:0] context_ready;
   logic [CONTEXTS-1:0] idle_next;
+  logic [CONTEXTS-1:0] ready_next;
   logic [PC_BITS-1:0]  pc [CONTEXTS];
   logic [PC_BITS-1:0]  next_pc;
 
@@ -111,21 +156,22 @@ module ppe_sequencer
   end
 
   assign idle_next = (context_idle & ~granted) | ending;
+  assign ready_next = (context_ready & ~issuing) | granted | resuming;
   assign idle_ahead = idle_next;
 
   // CONTEXT STATE
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       context_idle <= '1;
       context_ready <= '0;
     end else begin
       context_idle <= idle_next;
-      context_ready <= (context_ready & ~issuing) | granted | resuming;
+      context_ready <= ready_next;
     end
   end
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_pc
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge pc_clk) begin
       if (granted[c]) begin
         pc[c] <= dispatch_pc;
       end else if (resuming[c]) begin
@@ -179,7 +225,7 @@ module ppe_sequencer
 
   assign issue = |issuing;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       last_issue <= CONTEXTS'(1) << (CONTEXTS - 1);
     end else if (issue) begin
@@ -208,7 +254,7 @@ module ppe_sequencer
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     ppe_sram_256x128 store (
-      .clk(unit_clk),
+      .clk(fetch_clk),
       .enable(sram_enable[bank]),
       .write(code_write),
       .address(bank_address),
@@ -229,7 +275,7 @@ module ppe_sequencer
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge fetch_clk) begin
     s1_context <= selected;
     s1_pc <= issue_pc;
   end
@@ -372,7 +418,7 @@ module ppe_sequencer
 
   assign write_ahead = s3_valid & (s3_write0 | s3_write1);
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
       s4_dir_read <= 1'b0;
@@ -401,15 +447,24 @@ module ppe_sequencer
     end
   end
 
-  // UNIT ENABLE
-  // The enable is a flop on the free-running clock, set one cycle ahead for a window entry (which
-  // any grant or code write needs), a busy context or a valid stage. The grant itself is decided too
-  // late in its cycle to reach the gate.
+  // GATE ENABLES
+  // Each enable is a flop on the free-running clock, set one cycle ahead, because the grant is decided
+  // too late in its cycle to reach a gate. A grant or code write needs a window entry, an issue a ready
+  // context, an end an S1 instruction and a resume an S3 instruction. A PC changes only on a grant or
+  // a resume, and the S4 control flops only while S3 or S4 is valid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unit_enable <= 1'b0;
+      state_enable <= 1'b0;
+      pc_enable <= 1'b0;
+      fetch_enable <= 1'b0;
+      control_enable <= 1'b0;
     end else begin
       unit_enable <= window_ahead | ~&idle_next | issue | s1_valid | s2_valid | s3_valid;
+      state_enable <= window_ahead | (|ready_next) | issue | s2_valid;
+      pc_enable <= window_ahead | s2_valid;
+      fetch_enable <= window_ahead | (|ready_next);
+      control_enable <= s2_valid | s3_valid;
     end
   end
 
