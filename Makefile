@@ -190,3 +190,4 @@ clean-flow:
 -include checks/sim.mk
 -include checks/views.mk
 -include checks/power.mk
+-include checks/gating.mk
