@@ -156,10 +156,12 @@ sign-off command, the project's own scripts and the Murphi models.
        behind their own stage gates would be lost or frozen.
      - high
      - The clocking section states that every enable is valid in the cycle of the write it clocks, lists each
-       gate's enable as the RTL forms it (the grant is decided in its own cycle), and keeps the stage valid
-       bits on the unit clock.
+       gate's enable as the RTL forms it, and keeps the stage valid bits on the unit clock. Where the write
+       follows from the grant or a configuration action, the enable is a flop set in the cycle before from
+       the state that every such write needs, and a dispatch table write is staged for one cycle.
      - ``test=idle`` (one message into an idle engine), ``test=forwarding`` and ``test=config`` (isolated
-       reads, writes and raw accesses), scan shift simulation
+       reads, writes and raw accesses), scan shift simulation, ``make lockstep`` against the RTL before the
+       change
    * - R7
      - A handler's last instruction writes the directory and ends, and the next message, to another set, is
        granted to the same context in that instruction's S2. With the header as the write's set source, the

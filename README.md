@@ -14,8 +14,8 @@ directory ways north-east, egress queue south centre and the ring ranks in the s
 The design is **not signed off**. The first pass to GDS ran `signoff run signoff/ppe.toml` whole on a routed
 database whose detailed routing was stopped after two passes. The verdict was SIGNOFF FAIL: 22 checks passed,
 and routing, DRC, LVS, slack, electrical and IR drop failed. Each miss stands in `signoff/pending`. The RTL
-is frozen as of commit `e3ff5bb`, its last change, and later RTL changes need a reason from a report, a
-review or a failing test.
+was frozen at commit `e3ff5bb`. Later RTL changes each need a reason from a report, a review or a failing
+test, and are compared with the RTL before them by `make lockstep`.
 
 ## Targets and results
 
@@ -51,8 +51,9 @@ Closed:
 - Specification, interface, design review and integration notes in `doc/`.
 - Murphi models of the protocol and the directory pipeline (`make model`, outside CI).
 - Python reference model with its tests (`tests/test_model.py`).
-- RTL of every unit at six contexts, frozen as of commit `e3ff5bb`. The testbench's twelve runs pass, with
-  30 of 30 mutants and 18 of 20 in control logic caught, 100 % of lines and 99.4 % of branches covered.
+- RTL of every unit at six contexts, frozen at commit `e3ff5bb`, with the gate enables registered since
+  (run record *Registered gate enables and quarter-load gating*). The testbench's twelve runs pass, with
+  30 of 30 mutants and 18 of 20 in control logic caught, 100 % of lines and 98.9 % of branches covered.
 - Constraints by mode, clock and interface. Scan insertion with 16 chains reordered by clock leaf after the
   tree, both clock trees, global routing without overflow, a first detailed routing pass, fill and GDS.
 - The GDS (`make gds`), checked against the database's cells and every via. The views (`make views`) and
@@ -80,8 +81,10 @@ Open:
 - The core tree's mean insertion is 439 ps at SS, above the 300 to 350 ps of the port budgets, which costs
   each port path about 6 ps more of derate. The clocks check passes.
 - The unit gates of the sequencer and register file, the register file's header gates and the dispatch
-  table's entry gates take enables that settle late in the cycle (-114 to -194 ps before repair after the
-  tree). Repair closes them, at the cost of upsized and low-Vt cells on those paths.
+  table's entry gates took enables that settled late in the cycle (-114 to -194 ps before repair after the
+  tree). They now take them straight from flops, and the sequencer's flops stand behind four gates that
+  halve their clocked share at a quarter load. The layout has not been rebuilt with this RTL, so the slack
+  of the new enables and the power ratios on a routed database are still to be measured.
 - Two control mutants survive because no port shows them: an SRAM enable of an unaddressed way during a raw
   access, and reset reaching the register file's unit gate, behind which no flop is reset.
 
@@ -108,6 +111,10 @@ checks, each of which is also shown failing on its bad input in `tests/cases/`:
 | `power-config-check` | the bump feed points and SRAM figures in `[power]` match the floorplan and the duties |
 | `power-ratio` | idle and quarter-load core-clock cell power against full load at SS |
 | `check-layout` | SLVT share, utilization, clock insertion and skew per clock, mode and corner, ring rank balance |
+
+`make lockstep` compares every output port of the RTL with the RTL of `c828ae2` under random stimulus
+(`make lockstep-fails` shows it failing on a broken copy), and `make gate-duty` gives each clock gate's
+flop-weighted enable duty in the bench's idle, quarter-load and full-load runs.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views`,
 `report`, `report-cts`, `report-final`, `image` and `model`. Results go to `build/`, which may be a link to a
