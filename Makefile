@@ -191,3 +191,4 @@ clean-flow:
 -include checks/views.mk
 -include checks/power.mk
 -include checks/reports.mk
+-include checks/gating.mk

@@ -9,7 +9,9 @@ module ppe_sequencer
   input  logic                         dispatch_valid,
   input  logic [CONTEXT_BITS-1:0]      dispatch_context,
   input  logic [PC_BITS-1:0]           dispatch_pc,
+  input  logic                         window_ahead,     // a window entry in the next cycle
   output logic [CONTEXTS-1:0]          context_idle,
+  output logic [CONTEXTS-1:0]          idle_ahead,
   output logic                         pipeline_empty,
 
   input  logic                         code_write,
@@ -36,7 +38,7 @@ module ppe_sequencer
   input  logic                         branch_flag,
   input  logic [3:0]                   branch_field,
 
-  output logic                         write_active,
+  output logic                         write_ahead,
   output logic [CONTEXTS-1:0][7:0]     write_enable,
   output logic [7:0]                   write_port1,
   output logic [CONTEXTS-1:0]          result_context,
@@ -48,17 +50,59 @@ module ppe_sequencer
 );
 
   // UNIT CLOCK
-  // The gate opens for a grant or a code write from the dispatcher and otherwise runs on its own
-  // registered activity, which covers every busy context and every valid stage.
-  logic active;
+  logic unit_enable;
   logic unit_clk;
 
   ppe_clock_gate unit_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(dispatch_valid | code_write | active),
+    .enable(unit_enable),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
+  );
+
+  // STATE, FETCH AND S4 CLOCKS
+  // While one handler runs, its instruction moves through a different stage in each cycle, so the
+  // unit clock stays on. These gates below it clock each group only in the cycles that can change it.
+  logic state_enable;
+  logic pc_enable;
+  logic fetch_enable;
+  logic control_enable;
+  logic state_clk;
+  logic pc_clk;
+  logic fetch_clk;
+  logic control_clk;
+
+  ppe_clock_gate state_gate (
+    .clk(unit_clk),
+    .rst_n(rst_n),
+    .enable(state_enable),
+    .scan_en(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  ppe_clock_gate pc_gate (
+    .clk(unit_clk),
+    .rst_n(rst_n),
+    .enable(pc_enable),
+    .scan_en(scan_en),
+    .gated_clk(pc_clk)
+  );
+
+  ppe_clock_gate fetch_gate (
+    .clk(unit_clk),
+    .rst_n(rst_n),
+    .enable(fetch_enable),
+    .scan_en(scan_en),
+    .gated_clk(fetch_clk)
+  );
+
+  ppe_clock_gate control_gate (
+    .clk(unit_clk),
+    .rst_n(rst_n),
+    .enable(control_enable),
+    .scan_en(scan_en),
+    .gated_clk(control_clk)
   );
 
   // STAGE VALIDS
@@ -103,6 +147,7 @@ module ppe_sequencer
   logic [CONTEXTS-1:0] issuing;
   logic [CONTEXTS-1:0] context_ready;
   logic [CONTEXTS-1:0] idle_next;
+  logic [CONTEXTS-1:0] ready_next;
   logic [PC_BITS-1:0]  pc [CONTEXTS];
   logic [PC_BITS-1:0]  next_pc;
 
@@ -111,20 +156,22 @@ module ppe_sequencer
   end
 
   assign idle_next = (context_idle & ~granted) | ending;
+  assign ready_next = (context_ready & ~issuing) | granted | resuming;
+  assign idle_ahead = idle_next;
 
   // CONTEXT STATE
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       context_idle <= '1;
       context_ready <= '0;
     end else begin
       context_idle <= idle_next;
-      context_ready <= (context_ready & ~issuing) | granted | resuming;
+      context_ready <= ready_next;
     end
   end
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_pc
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge pc_clk) begin
       if (granted[c]) begin
         pc[c] <= dispatch_pc;
       end else if (resuming[c]) begin
@@ -178,7 +225,7 @@ module ppe_sequencer
 
   assign issue = |issuing;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       last_issue <= CONTEXTS'(1) << (CONTEXTS - 1);
     end else if (issue) begin
@@ -207,7 +254,7 @@ module ppe_sequencer
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     ppe_sram_256x128 store (
-      .clk(unit_clk),
+      .clk(fetch_clk),
       .enable(sram_enable[bank]),
       .write(code_write),
       .address(bank_address),
@@ -228,7 +275,7 @@ module ppe_sequencer
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge fetch_clk) begin
     s1_context <= selected;
     s1_pc <= issue_pc;
   end
@@ -369,20 +416,20 @@ module ppe_sequencer
   // S4 CONTROL
   logic s4_dir_read;
 
-  always_ff @(posedge unit_clk) begin
+  assign write_ahead = s3_valid & (s3_write0 | s3_write1);
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
       s4_dir_read <= 1'b0;
       push_valid <= 1'b0;
       dir_write <= 1'b0;
-      write_active <= 1'b0;
       write_enable <= '0;
     end else begin
       s4_valid <= s3_valid;
       s4_dir_read <= s3_valid & s3_dir_read;
       push_valid <= s3_valid & s3_push;
       dir_write <= s3_valid & s3_dir_write;
-      write_active <= s3_valid & (s3_write0 | s3_write1);
       for (int c = 0; c < CONTEXTS; c++) begin
         for (int r = 0; r < 8; r++) begin
           write_enable[c][r] <= s3_valid & s3_context[c] & ((s3_write0 & (s3_dest0 == 3'(r))) | (s3_write1 & (s3_dest1 == 3'(r))));
@@ -400,12 +447,24 @@ module ppe_sequencer
     end
   end
 
-  // ACTIVITY
-  always_ff @(posedge unit_clk) begin
+  // GATE ENABLES
+  // Each enable is a flop on the free-running clock, set one cycle ahead, because the grant is decided
+  // too late in its cycle to reach a gate. A grant or code write needs a window entry, an issue a ready
+  // context, an end an S1 instruction and a resume an S3 instruction. A PC changes only on a grant or
+  // a resume, and the S4 control flops only while S3 or S4 is valid.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active <= 1'b0;
+      unit_enable <= 1'b0;
+      state_enable <= 1'b0;
+      pc_enable <= 1'b0;
+      fetch_enable <= 1'b0;
+      control_enable <= 1'b0;
     end else begin
-      active <= ~&idle_next | issue | s1_valid | s2_valid | s3_valid;
+      unit_enable <= window_ahead | ~&idle_next | issue | s1_valid | s2_valid | s3_valid;
+      state_enable <= window_ahead | (|ready_next) | issue | s2_valid;
+      pc_enable <= window_ahead | s2_valid;
+      fetch_enable <= window_ahead | (|ready_next);
+      control_enable <= s2_valid | s3_valid;
     end
   end
 
