@@ -30,6 +30,12 @@ module ppe_inq (
   assign in_ready = ready_reg & rst_n;
   assign push = in_valid & in_ready;
 
+  // A sender may drive any data while in_valid is low. The header is held at zero then, so that idle
+  // data stops at these AND gates instead of toggling the hold buffers in front of the macros.
+  logic [127:0] write_header;
+
+  assign write_header = in_header & {128{in_valid}};
+
   // STORAGE
   ppe_queue_ram low_half (
     .clk(clk),
@@ -38,7 +44,7 @@ module ppe_inq (
     .read_data(queue_header[63:0]),
     .write(push),
     .write_address(write_pointer),
-    .write_data(in_header[63:0])
+    .write_data(write_header[63:0])
   );
 
   ppe_queue_ram high_half (
@@ -48,7 +54,7 @@ module ppe_inq (
     .read_data(queue_header[127:64]),
     .write(push),
     .write_address(write_pointer),
-    .write_data(in_header[127:64])
+    .write_data(write_header[127:64])
   );
 
   assign sram_enable = {push, queue_pop};
