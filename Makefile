@@ -14,9 +14,10 @@ settings = $(foreach name,$(1),'$(name)=$(strip $($(name)))')
 SYNTH_SETTINGS = VT_FLAVOURS MACROS DONT_USE_CELLS SYNTH_CLOCK_PERIOD ABC_SCRIPT ADDER_MAP SYNTH_NOABC
 FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_ASPECT DIE_WIDTH CORE_MARGIN SYNTH_TO_PLACE_GROWTH MACRO_HALO \
   RING_BAND_HEIGHT RING_BAND_DENSITY
-PLACE_SETTINGS = CORNERS PLACE_DENSITY TIMING_DRIVEN SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC
+PLACE_SETTINGS = CORNERS PLACE_DENSITY_MARGIN GPL_PADDING DPL_PADDING TIMING_DRIVEN ROUTABILITY_DRIVEN \
+  SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC
 ROUTE_SETTINGS = MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS
-CTS_SETTINGS = CLOCK_WIRE_LAYER CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TRUNK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY HOLD_MARGIN
+CTS_SETTINGS = CLOCK_WIRE_LAYER CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TRUNK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_INBOUND SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY HOLD_MARGIN
 
 .PHONY: all synth floorplan gplace place cts grt route eco final signoff report-final report report-cts image doc-image ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci clean-flow
 all: place
@@ -35,7 +36,7 @@ synth: | $(LOGS)
 floorplan: synth
 	$(STAMP) $(FLOW_BUILD)/2_floorplan.stamp --log $(LOGS)/2_floorplan.log \
 	  --inputs $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth.hier.tsv flow/setup.tcl flow/floorplan.tcl \
-	    flow/pdn.tcl flow/scan.tcl \
+	    flow/pdn.tcl flow/pins.tcl flow/scan.tcl \
 	  --settings $(call settings,$(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS)) \
 	  --outputs $(FLOW_BUILD)/2_floorplan.odb -- $(OPENROAD) flow/floorplan.tcl
 
@@ -78,7 +79,7 @@ route: grt
 eco: route
 	$(STAMP) $(FLOW_BUILD)/5_3_eco.stamp --log $(LOGS)/5_3_eco.log \
 	  --inputs $(FLOW_BUILD)/5_2_route.odb flow/setup.tcl flow/eco.tcl $(SDC_FILES) \
-	  --settings $(call settings,$(SYNTH_SETTINGS) $(ROUTE_SETTINGS) ECO_HOLD_MARGIN) \
+	  --settings $(call settings,$(SYNTH_SETTINGS) $(ROUTE_SETTINGS) DPL_PADDING ECO_HOLD_MARGIN) \
 	  --outputs $(FLOW_BUILD)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl
 
 FINAL_SOURCE = $(if $(filter 1,$(RUN_ECO)),5_3_eco,5_2_route)

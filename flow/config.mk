@@ -17,7 +17,7 @@ export MAX_ROUTING_LAYER = M7
 # Held-back share of each layer's tracks in global routing. At 25 % global routing looped on 77 overflowed
 # edges where the ring's 528 wires enter the east rank's region, and so did half of M2 with 30 % of M3
 # (201 edges, all in the ring band). At 12 % it routes, with 46 % of M2 in use.
-export ROUTE_LAYER_ADJUSTMENT = 0.12
+export ROUTE_LAYER_ADJUSTMENT ?= 0.25
 # Detailed routing is most of the run and scales with threads; its result depends on the count, so it is fixed.
 export ROUTE_THREADS = 12
 # At 12 % the first detailed routing pass takes 39 minutes on twelve threads and leaves 82,445 violations,
@@ -52,16 +52,23 @@ export CORE_MARGIN = 2.16
 export SYNTH_TO_PLACE_GROWTH = 1.13
 export MACRO_HALO = 2.0
 export RING_BAND_HEIGHT = 30
-# General logic may fill a fifth of the ring band, leaving the rest to ring ranks, repeaters and port buffers.
-export RING_BAND_DENSITY = 20
+# General logic may fill half of the ring band between the ranks: the ring takes M4 and M6 there, and
+# leaves M1 to M3 to the logic below it.
+export RING_BAND_DENSITY ?= 50
 
 # SCAN
 export SCAN_CHAINS_CORE = 14
 export SCAN_CHAINS_FABRIC = 2
 
 # PLACEMENT
-export PLACE_DENSITY ?= 0.62
+# Global placement aims at the uniform density of the area open to logic plus this margin (see
+# global_place.tcl), with cells padded by the sites given on each side. Detailed placement keeps its own
+# padding in every stage, for pin access on M1 and M2.
+export PLACE_DENSITY_MARGIN ?= 0.08
+export GPL_PADDING ?= 2
+export DPL_PADDING ?= 0
 export TIMING_DRIVEN ?= 1
+export ROUTABILITY_DRIVEN ?= 0
 
 # CLOCK TREE
 # Clock buffers are RVT like the flops, and the trees run on M5, whose resistance is about a third of the
@@ -74,6 +81,8 @@ export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
 # SRAM clock pins are clocked this far ahead of the mean register arrival (ps), each through its own
 # buffer, whose delay at SS into the pin's 25 fF is about the second figure.
 export SRAM_CLOCK_LEAD = 20
+# The inbound queue's macros are clocked further ahead, for the hold of their write data from the pins.
+export SRAM_CLOCK_LEAD_INBOUND = 50
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 export SRAM_CLOCK_BUFFER_DELAY = 25
 # Hold is repaired 10 ps past zero at both corners, for the difference between the flow's estimate and

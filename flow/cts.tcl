@@ -115,8 +115,7 @@ estimate_parasitics -placement
 # Each SRAM clock pin (25 fF) gets a buffer of its own beside the pin, driven from a net of its gate's
 # tree, leaves and inner nets alike, that switches SRAM_CLOCK_LEAD ps plus the buffer's delay ahead of
 # the mean register arrival. The macros need 50 ps of hold on every input and give their read data
-# 218 ps after the edge, so an early clock serves both sides. The lead stays under the 30 ps within
-# which the inbound queue, a port register, must lie.
+# 218 ps after the edge, so an early clock serves both sides.
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -136,9 +135,17 @@ foreach inst [$block getInsts] {
   }
 }
 set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-set target [expr {$mean_arrival - $::env(SRAM_CLOCK_LEAD) - $::env(SRAM_CLOCK_BUFFER_DELAY)}]
-puts [format "SRAM clock: mean register arrival %.1f ps over %d registers, buffer inputs aimed at %.1f ps" \
-  $mean_arrival [llength $arrivals] $target]
+puts [format "SRAM clock: mean register arrival %.1f ps over %d registers" $mean_arrival [llength $arrivals]]
+
+# The inbound queue's write data come straight from the pins, with a minimum input delay of 0 from the
+# mean arrival, and the macros need 50 ps of hold. Its macros are clocked earlier than the others, so
+# that the hold comes from the clock instead of about eight buffers a bit. Both stay within the 5 % of
+# the period around the mean arrival that a port register may take.
+proc buffer_target {iterm} {
+  set lead $::env(SRAM_CLOCK_LEAD)
+  if {[string match inq.* [plain_name [[$iterm getInst] getName]]]} { set lead $::env(SRAM_CLOCK_LEAD_INBOUND) }
+  return [expr {$::mean_arrival - $lead - $::env(SRAM_CLOCK_BUFFER_DELAY)}]
+}
 
 # Latencies are read before any SRAM joins, since each buffer added to a net slows it.
 set candidates {}
@@ -174,7 +181,7 @@ set sram_buffers {}
 foreach item $sram_pins {
   lassign $item iterm name
   lassign [centre [$iterm getBBox]] x y
-  lassign [nearest_net [dict get $candidates $name] $x $y $target] net latency
+  lassign [nearest_net [dict get $candidates $name] $x $y [buffer_target $iterm]] net latency
   $iterm connect $net
   lappend sram_buffers [list $iterm $name $x $y]
 }
@@ -195,7 +202,7 @@ foreach item $sram_buffers {
   set buffer [[net_driver [$iterm getNet]] getInst]
   set input [$buffer findITerm A]
   set delay [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-  lassign [nearest_net [dict get $candidates $name] $x $y [expr {$target + $::env(SRAM_CLOCK_BUFFER_DELAY) - $delay}]] net
+  lassign [nearest_net [dict get $candidates $name] $x $y [expr {[buffer_target $iterm] + $::env(SRAM_CLOCK_BUFFER_DELAY) - $delay}]] net
   if {$net ne [$input getNet]} {
     $input disconnect
     $input connect $net

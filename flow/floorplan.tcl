@@ -174,16 +174,18 @@ proc place_rank {members left bottom right top side} {
   if {$next < [llength $members]} { error "[expr {[llength $members] - $next}] rank flops left unplaced" }
 }
 
-# Rank A sits at x 40 to 60 and rank B at W-60 to W-40, between a VDD and a VSS bump. General
-# logic is held to a fifth of the rest of the band, which keeps it for the ring's repeaters and
-# the port buffers of out_* and the test ports. The rank regions stay out of the blockage, since
+# Rank A sits at x 40 to 60 and rank B at W-60 to W-40, between a VDD and a VSS bump. Between the
+# ranks, under the core logic, general logic may take RING_BAND_DENSITY percent of the band. West
+# of rank A and east of rank B it is held to a fifth, since logic there lies far from everything it
+# drives and crowded the corner of the microcode banks. The rest keeps room for the ring's repeaters
+# and the port buffers of out_* and the test ports. The rank regions stay out of the blockage, since
 # their fixed flops already take a third of them.
 set band [expr {$margin + $::env(RING_BAND_HEIGHT)}]
 set rank_x [list 40.0 [expr {$core_width - 60.0}]]
-set gaps [list 0.0 40.0 60.0 [expr {$core_width - 60.0}] [expr {$core_width - 40.0}] $core_width]
-foreach {from to} $gaps {
-  create_blockage -region [list [expr {$margin + $from}] $margin [expr {$margin + $to}] $band] \
-    -max_density $::env(RING_BAND_DENSITY)
+set gaps [list 0.0 40.0 20 60.0 [expr {$core_width - 60.0}] $::env(RING_BAND_DENSITY) \
+  [expr {$core_width - 40.0}] $core_width 20]
+foreach {from to density} $gaps {
+  create_blockage -region [list [expr {$margin + $from}] $margin [expr {$margin + $to}] $band] -max_density $density
 }
 
 # The ranks are placed by bit, each flop level with its port pin, filling the rows of its region
@@ -201,10 +203,11 @@ foreach name {rank_a rank_b} members [list $rank_a $rank_b] x $rank_x side {west
   puts "REGION $name [llength $members] flops placed"
 }
 
+# POWER GRID
+# The grid comes before the pins, which keep clear of its straps in the ring band.
+source $flow_dir/pdn.tcl
+
 # PINS
 source $flow_dir/pins.tcl
-
-# POWER GRID
-source $flow_dir/pdn.tcl
 
 write_db $build_dir/2_floorplan.odb

@@ -7,8 +7,16 @@ load_hierarchy $build_dir/1_synth.hier.tsv
 read_mode func
 
 # GLOBAL PLACEMENT
-set arguments [list -density $::env(PLACE_DENSITY)]
+# The target density is the uniform density of the area open to logic, padded cells included, plus a
+# margin. A fixed 0.62 packed the logic into the centre at that density and left the router too few
+# tracks for pin access there, with empty rows around the macros.
+set padding $::env(GPL_PADDING)
+set uniform [gpl::get_global_placement_uniform_density -pad_left $padding -pad_right $padding]
+set density [expr {min(1.0, $uniform + $::env(PLACE_DENSITY_MARGIN))}]
+puts [format "PLACE density %.3f (uniform %.3f, padding %d sites)" $density $uniform $padding]
+set arguments [list -density $density -pad_left $padding -pad_right $padding]
 if {$::env(TIMING_DRIVEN)} { lappend arguments -timing_driven }
+if {$::env(ROUTABILITY_DRIVEN)} { lappend arguments -routability_driven }
 global_placement {*}$arguments
 
 # RING REGIONS

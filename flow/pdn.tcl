@@ -32,19 +32,35 @@ define_pdn_grid -name macros -macro -cells $::env(MACROS) -voltage_domains CORE 
   -orient {R0 MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_connect -grid macros -layers {M4 M5}
 
-# No M6 strap runs in the ring band, so that the ring's pins and wires keep their M6 tracks; the band
-# is fed by the M5 and M7 straps that cross it. The obstruction only steers pdngen.
-set band_top [expr {round(($margin + $::env(RING_BAND_HEIGHT)) * $dbu)}]
+# RING BAND
+# The ring's pins and wires take most of the band's M6 tracks, so only every third M6 pair of the grid,
+# from the second, runs through the band. Those pairs tie the band's M5 straps to M7 within 8 um, where
+# otherwise their current would run up to 30 um along M5 to the first strap above the band. The
+# obstructions between them only steer pdngen.
+set m6_layer [[ord::get_db_tech] findLayer M6]
 set core [$block getCoreArea]
-set keep_out [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
-  [$core xMin] [$core yMin] [$core xMax] $band_top]
+set band_top [expr {[$core yMin] + round($::env(RING_BAND_HEIGHT) * $dbu)}]
+set m6_pitch [expr {round(5.4 * $dbu)}]
+set m6_first [expr {[$core yMin] + round((0.513 - 0.144) * $dbu)}]
+set m6_span [expr {round((2 * 0.288 + 0.096) * $dbu)}]
+set clearance [expr {round(0.3 * $dbu)}]
+set keep_outs {}
+set bottom [$core yMin]
+for {set pair 1} {$m6_first + $pair * $m6_pitch + $m6_span < $band_top} {incr pair 3} {
+  set strap [expr {$m6_first + $pair * $m6_pitch}]
+  lappend keep_outs [odb::dbObstruction_create $block $m6_layer [$core xMin] $bottom [$core xMax] [expr {$strap - $clearance}]]
+  set bottom [expr {$strap + $m6_span + $clearance}]
+}
+lappend keep_outs [odb::dbObstruction_create $block $m6_layer [$core xMin] $bottom [$core xMax] $band_top]
 pdngen
-odb::dbObstruction_destroy $keep_out
+foreach keep_out $keep_outs { odb::dbObstruction_destroy $keep_out }
 
 # BUMPS
 # Bumps lie on a 50 um grid from 25 um in at the south-west corner, VDD and VSS in a
-# checkerboard. Each feeds the M9 straps of its net under its 16 um pad, at the pad's centre.
+# checkerboard. Each feeds the M9 straps of its net along their whole run under its 16 um pad,
+# modelled as five feed points 3.2 um apart on each strap.
 set pad_half 8.0
+set feed_offsets {-6.4 -3.2 0.0 3.2 6.4}
 set sources {VDD {} VSS {}}
 for {set column 0} {25.0 + 50 * $column < $die_width} {incr column} {
   for {set row 0} {25.0 + 50 * $row < $die_height} {incr row} {
@@ -57,7 +73,9 @@ for {set column 0} {25.0 + 50 * $column < $die_width} {incr column} {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
         set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         if {abs($centre - $x) > $pad_half || $y < [$box yMin] / double($dbu) || $y > [$box yMax] / double($dbu)} continue
-        dict lappend sources $net [list M9 [format %.3f $centre] [format %.3f $y]]
+        foreach offset $feed_offsets {
+          dict lappend sources $net [list M9 [format %.3f $centre] [format %.3f [expr {$y + $offset}]]]
+        }
         incr found
       }
     }

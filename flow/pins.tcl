@@ -32,14 +32,38 @@ proc edge_row {names edge layer x0 pitch} {
   return $x
 }
 
-# West or east column on M4 and M6 together, each at two-track spacing, from y0 upwards.
+# Spans in y (um) of the supply straps on a horizontal layer, widened by a clearance.
+proc strap_spans {layer clearance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set spans {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+        lappend spans [list [expr {[$box yMin] / double($dbu) - $clearance}] [expr {[$box yMax] / double($dbu) + $clearance}]]
+      }
+    }
+  }
+  return $spans
+}
+
+# West or east column on M4 and M6 together, each at two-track spacing, from y0 upwards. M6 slots
+# beside the band's supply straps stay empty.
 proc ring_column {names edge y0 y1} {
   set x [expr {$edge eq "west" ? $::pin_depth / 2 : $::die_width - $::pin_depth / 2}]
+  set straps [strap_spans M6 0.1]
   set slots {}
   foreach layer {M4 M6} {
     lassign [dict get $::pin_tracks $layer] offset pitch
     for {set y [on_track $layer [expr {$y0 + $pitch}]]} {$y < $y1} {set y [expr {$y + 2 * $pitch}]} {
-      lappend slots [list $y $layer]
+      set free 1
+      if {$layer eq "M6"} {
+        foreach span $straps {
+          if {$y > [lindex $span 0] && $y < [lindex $span 1]} { set free 0 }
+        }
+      }
+      if {$free} { lappend slots [list $y $layer] }
     }
   }
   set slots [lsort -real -index 0 $slots]

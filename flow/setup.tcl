@@ -47,6 +47,7 @@ proc load_stage {odb {corners ""}} {
 proc apply_settings {} {
   source $::platform/setRC.tcl
   foreach pattern $::env(DONT_USE_CELLS) { set_dont_use [get_lib_cells $pattern] }
+  set_placement_padding -global -left $::env(DPL_PADDING) -right $::env(DPL_PADDING)
   if {[[ord::get_db_block] getDieArea] ne "" && [llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
   }
