@@ -1,12 +1,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname $flow_dir] scripts layout_parasitics.tcl]
+source [file join [file dirname $flow_dir] scripts view_constraints.tcl]
 
 set odb $::env(VIEWS_ODB)
 set out $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
 set design $::env(DESIGN_NAME)
 
-# NETLIST AND ABSTRACT
+# NETLISTS AND ABSTRACT
+# The abstract goes to a work file, since its supply pins and upper obstructions are added afterwards
+# from the database's straps and the bump list.
 if {$step eq "netlist"} {
   read_db $odb
   set physical {}
@@ -16,7 +19,8 @@ if {$step eq "netlist"} {
     }
   }
   write_verilog -remove_cells $physical $out/$design.v
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_verilog $out/${design}_physical.v
+  write_abstract_lef -bloat_occupied_layers $out/${design}_abstract.lef
   exit
 }
 
@@ -27,8 +31,7 @@ if {$step in {SS TT FF}} {
   set corner [dict get {SS slow TT typical FF fast} $step]
   load_stage $odb $corner
   layout_parasitics $out/${design}_$step.spef
-  set ::timing_views 1
-  read_mode func 1
+  read_view_constraints func
   write_timing_model -scene $corner -library_name ${design}_$step -cell_name $design $out/${design}_$step.lib
   exit
 }

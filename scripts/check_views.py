@@ -10,6 +10,7 @@ CONTENT = {
     ".lib": r"^\s*cell\s*\(",
     ".spef": r"^\*D_NET ",
     ".sdc": r"^create_clock ",
+    ".tsv": r"^[^#\s]",
 }
 
 
