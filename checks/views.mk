@@ -50,24 +50,34 @@ $(FINAL_GDS): $(FINAL_DEF)
 
 # VIEWS
 # Liberty and SPEF come from one session a corner, the SDC of each mode from the extracted layout at both
-# timing corners, and the netlist and abstract from the database alone.
+# timing corners, and the netlists and abstract from the database alone.
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
-VIEWS_TCL = flow/views.tcl flow/setup.tcl scripts/layout_parasitics.tcl
+VIEW_NETLIST = $(VIEWS_DIR)/$(DESIGN_NAME).v
+VIEW_PHYSICAL = $(VIEWS_DIR)/$(DESIGN_NAME)_physical.v
+VIEW_LEF = $(VIEWS_DIR)/$(DESIGN_NAME).lef
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_SCAN = $(VIEWS_DIR)/$(DESIGN_NAME)_scan.tsv
+VIEW_SUPPLY = $(VIEWS_DIR)/$(DESIGN_NAME)_bumps.tsv $(VIEWS_DIR)/$(DESIGN_NAME)_grid.tsv
+VIEW_FILES = $(VIEW_NETLIST) $(VIEW_PHYSICAL) $(VIEW_LEF) $(VIEW_LIBERTY) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(VIEW_SCAN) $(VIEW_SUPPLY)
+VIEWS_TCL = flow/views.tcl flow/setup.tcl scripts/layout_parasitics.tcl scripts/view_constraints.tcl
 define run_view
 	mkdir -p $(VIEWS_DIR)/logs
 	VIEWS_STEP=$(1) VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_OPENROAD) flow/views.tcl \
 	  > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1).log; rm -f $(2); exit 1; }
 endef
 
+.PHONY: check-views check-views-fails
+
+# The views are checked on every call, like the GDS.
 views: $(VIEW_FILES)
 	$(PYTHON) scripts/check_views.py $(VIEW_FILES)
+	$(MAKE) check-views
 
-$(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).lef &: $(FINAL_ODB) $(VIEWS_TCL)
-	$(call run_view,netlist,$(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).lef)
+$(VIEW_NETLIST) $(VIEW_PHYSICAL) $(VIEWS_DIR)/$(DESIGN_NAME)_abstract.lef &: $(FINAL_ODB) $(VIEWS_TCL)
+	$(call run_view,netlist,$(VIEW_NETLIST) $(VIEW_PHYSICAL) $(VIEWS_DIR)/$(DESIGN_NAME)_abstract.lef)
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_ODB) $(VIEWS_TCL) $(LAYOUT_SDC)
 	$(call run_view,$*,$(VIEWS_DIR)/$(DESIGN_NAME)_$*.lib $(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef)
@@ -75,6 +85,85 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_OD
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(FINAL_ODB) $(VIEWS_TCL) $(LAYOUT_SDC) \
     $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef $(VIEWS_DIR)/$(DESIGN_NAME)_FF.spef
 	$(call run_view,$*,$@)
+
+# SUPPLY PINS, BUMP AND GRID MAP
+# The floorplan models each bump as a 16 um pad over the M9 straps of its net.
+BUMP_LIST ?= $(FLOW_BUILD)/power_sources.toml
+BUMP_PAD = 16
+VIEW_CLOCKS = core_clk fabric_clk
+
+$(VIEW_LEF): $(VIEWS_DIR)/$(DESIGN_NAME)_abstract.lef $(FINAL_ODB) $(BUMP_LIST) scripts/abstract_lef.py scripts/supply_map.py
+	$(PYTHON) scripts/abstract_lef.py $< --odb $(FINAL_ODB) --bumps $(BUMP_LIST) --pad $(BUMP_PAD) \
+	  --clocks $(VIEW_CLOCKS) --out $@
+
+$(VIEW_SUPPLY) &: $(FINAL_ODB) $(BUMP_LIST) scripts/supply_map.py
+	$(PYTHON) scripts/supply_map.py $(FINAL_ODB) --bumps $(BUMP_LIST) --pad $(BUMP_PAD) \
+	  --bump-table $(VIEWS_DIR)/$(DESIGN_NAME)_bumps.tsv --grid-table $(VIEWS_DIR)/$(DESIGN_NAME)_grid.tsv
+
+# SCAN DESCRIPTION
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
+SYNTH_HIERARCHY ?= $(FLOW_BUILD)/1_synth.hier.tsv
+
+$(VIEW_SCAN): $(FINAL_ODB) $(SCAN_CHAINS) $(SYNTH_HIERARCHY) constraints/ppe_shift.sdc constraints/scan.sdc \
+    scripts/scan_description.py
+	$(PYTHON) scripts/scan_description.py $(FINAL_ODB) --chains $(SCAN_CHAINS) --hierarchy $(SYNTH_HIERARCHY) \
+	  --sdc constraints/ppe_shift.sdc constraints/scan.sdc --out $@
+
+# VIEW CHECKS
+# OpenSTA times every port on the database with the view's SPEF at each corner, as the Liberty model
+# should see it, and the models must agree within 5 ps.
+VIEW_CHECKS_DIR = $(VIEWS_DIR)/checks
+VIEW_ARCS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS_DIR)/arcs_$(corner).tsv)
+ARC_TOLERANCE = 5
+# The SDC's load on every output (fF), at which clock-to-output is compared
+ARC_LOAD = 10
+# The cell Liberty that the flow reads, at one corner, since every corner has the same cells
+KIT_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavour,$(VT_FLAVOURS),\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_TT_nldm_*.lib*)))
+MACRO_LIBERTY = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+KIT_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(VIEW_CHECKS_DIR)/arcs_%.tsv: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef scripts/port_arcs.tcl $(VIEWS_TCL) $(LAYOUT_SDC)
+	mkdir -p $(VIEW_CHECKS_DIR)
+	ARCS_ODB=$(FINAL_ODB) ARCS_CORNER=$* ARCS_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef ARCS_LOAD=$(ARC_LOAD) ARCS_OUT=$@ \
+	  $(LAYOUT_OPENROAD) scripts/port_arcs.tcl > $(VIEW_CHECKS_DIR)/arcs_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_CHECKS_DIR)/arcs_$*.log; rm -f $@; exit 1; }
+
+CHECK_LEF = $(PYTHON) scripts/check_lef.py --odb $(FINAL_ODB) --gds $(FINAL_GDS) --lyt $(KIT_LYT)
+CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py --tolerance $(ARC_TOLERANCE)
+CHECK_CELLS = $(PYTHON) scripts/check_netlist_cells.py --liberty $(KIT_LIBERTY) $(MACRO_LIBERTY)
+CHECK_SCAN = $(PYTHON) scripts/check_scan_description.py --liberty $(KIT_LIBERTY) $(MACRO_LIBERTY)
+liberty_pairs = $(foreach corner,$(VIEW_CORNERS),$(corner):$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib:$(VIEW_CHECKS_DIR)/arcs_$(corner).tsv)
+
+# Every check runs, and the target fails if any failed.
+check-views: $(VIEW_FILES) $(VIEW_ARCS) $(FINAL_GDS)
+	@status=0; \
+	$(CHECK_LEF) $(VIEW_LEF) || status=1; \
+	$(CHECK_LIBERTY) $(liberty_pairs) || status=1; \
+	$(CHECK_CELLS) $(VIEW_NETLIST) || status=1; \
+	$(CHECK_CELLS) --physical-lef $(GDS_LEFS) -- $(VIEW_PHYSICAL) || status=1; \
+	$(CHECK_SCAN) $(VIEW_SCAN) --netlist $(VIEW_NETLIST) || status=1; \
+	exit $$status
+
+# Each check must fail on its case in tests/cases and report every line of the case's .expected. The LEF
+# case moves one pin, the Liberty case leaves out the typical corner's model, the netlist case uses a cell
+# that the kit lacks, and the scan case cuts one chain's link.
+VIEWS_BAD_DIR = $(VIEW_CHECKS_DIR)/bad
+define views_expect_failure
+	@if $(1) > $(VIEWS_BAD_DIR)/$(2).log 2>&1; then cat $(VIEWS_BAD_DIR)/$(2).log; echo "$(3) passed tests/cases/$(2)"; exit 1; fi
+	@$(call layout_expect,$(VIEWS_BAD_DIR)/$(2).log,tests/cases/$(2).expected)
+	@echo "$(3) fails on tests/cases/$(2) as expected"
+endef
+
+check-views-fails: $(VIEW_FILES) $(VIEW_ARCS) $(FINAL_GDS)
+	mkdir -p $(VIEWS_BAD_DIR)
+	sed -f tests/cases/lef_pin_moved.sed $(VIEW_LEF) > $(VIEWS_BAD_DIR)/lef_pin_moved.lef
+	$(call views_expect_failure,$(CHECK_LEF) $(VIEWS_BAD_DIR)/lef_pin_moved.lef,lef_pin_moved,check_lef)
+	$(call views_expect_failure,$(CHECK_LIBERTY) $(filter-out TT:%,$(liberty_pairs)) \
+	  TT:$(VIEWS_BAD_DIR)/missing_TT.lib:$(VIEW_CHECKS_DIR)/arcs_TT.tsv,liberty_missing_corner,check_liberty)
+	$(call views_expect_failure,$(CHECK_CELLS) tests/cases/netlist_unknown_cell.v,netlist_unknown_cell,check_netlist_cells)
+	$(call views_expect_failure,$(CHECK_SCAN) $(VIEW_SCAN) --netlist $(VIEW_NETLIST) \
+	  --cut tests/cases/scan_cut.txt,scan_cut,check_scan_description)
 
 # OWN LAYOUT CHECKS
 # Clock arrivals are read at each timing corner and mode from the views' SPEF of that corner.
