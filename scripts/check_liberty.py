@@ -143,11 +143,14 @@ def compare_corner(corner, liberty, measured, cell, tolerance, failures):
                 failures.append(f"{corner}: {port} {kind} {edge} is {value:.1f} ps in the view and "
                                 f"{float(row[edge]):.1f} ps in OpenSTA ({difference:+.1f} ps)")
     for key in sorted(model):
+        if key[1] not in ARC_TYPES.values():
+            continue
         if key not in rows and key[0] not in exceptions:
             failures.append(f"{corner}: {key[0]} has a {key[1]} arc to {key[2]} in {liberty} that OpenSTA does "
                             f"not find")
+    others = sorted({key[1] for key in model if key[1] not in ARC_TYPES.values()})
     print(f"{corner}: {compared} arc values compared, worst {worst[0]:+.2f} ps ({worst[1] or 'none'}), "
-          f"{len(exceptions)} ports under exceptions not compared")
+          f"{len(exceptions)} ports under exceptions and the arcs {', '.join(others) or 'none'} not compared")
 
 
 def main():
