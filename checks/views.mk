@@ -131,8 +131,9 @@ $(VIEW_CHECKS_DIR)/arcs_%.tsv: $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef s
 
 CHECK_LEF = $(PYTHON) scripts/check_lef.py --odb $(FINAL_ODB) --gds $(FINAL_GDS) --lyt $(KIT_LYT)
 CHECK_LIBERTY = $(PYTHON) scripts/check_liberty.py --tolerance $(ARC_TOLERANCE)
-CHECK_CELLS = $(PYTHON) scripts/check_netlist_cells.py --liberty $(KIT_LIBERTY) $(MACRO_LIBERTY)
-CHECK_SCAN = $(PYTHON) scripts/check_scan_description.py --liberty $(KIT_LIBERTY) $(MACRO_LIBERTY)
+CHECK_CELLS = $(PYTHON) scripts/check_netlist_cells.py
+CHECK_SCAN = $(PYTHON) scripts/check_scan_description.py
+CELL_LIBERTY = --liberty $(KIT_LIBERTY) $(MACRO_LIBERTY)
 liberty_pairs = $(foreach corner,$(VIEW_CORNERS),$(corner):$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib:$(VIEW_CHECKS_DIR)/arcs_$(corner).tsv)
 
 # Every check runs, and the target fails if any failed.
@@ -140,9 +141,9 @@ check-views: $(VIEW_FILES) $(VIEW_ARCS) $(FINAL_GDS)
 	@status=0; \
 	$(CHECK_LEF) $(VIEW_LEF) || status=1; \
 	$(CHECK_LIBERTY) $(liberty_pairs) || status=1; \
-	$(CHECK_CELLS) $(VIEW_NETLIST) || status=1; \
-	$(CHECK_CELLS) --physical-lef $(GDS_LEFS) -- $(VIEW_PHYSICAL) || status=1; \
-	$(CHECK_SCAN) $(VIEW_SCAN) --netlist $(VIEW_NETLIST) || status=1; \
+	$(CHECK_CELLS) $(VIEW_NETLIST) $(CELL_LIBERTY) || status=1; \
+	$(CHECK_CELLS) $(VIEW_PHYSICAL) $(CELL_LIBERTY) --physical-lef $(GDS_LEFS) || status=1; \
+	$(CHECK_SCAN) $(VIEW_SCAN) --netlist $(VIEW_NETLIST) $(CELL_LIBERTY) || status=1; \
 	exit $$status
 
 # Each check must fail on its case in tests/cases and report every line of the case's .expected. The LEF
@@ -161,9 +162,9 @@ check-views-fails: $(VIEW_FILES) $(VIEW_ARCS) $(FINAL_GDS)
 	$(call views_expect_failure,$(CHECK_LEF) $(VIEWS_BAD_DIR)/lef_pin_moved.lef,lef_pin_moved,check_lef)
 	$(call views_expect_failure,$(CHECK_LIBERTY) $(filter-out TT:%,$(liberty_pairs)) \
 	  TT:$(VIEWS_BAD_DIR)/missing_TT.lib:$(VIEW_CHECKS_DIR)/arcs_TT.tsv,liberty_missing_corner,check_liberty)
-	$(call views_expect_failure,$(CHECK_CELLS) tests/cases/netlist_unknown_cell.v,netlist_unknown_cell,check_netlist_cells)
-	$(call views_expect_failure,$(CHECK_SCAN) $(VIEW_SCAN) --netlist $(VIEW_NETLIST) \
-	  --cut tests/cases/scan_cut.txt,scan_cut,check_scan_description)
+	$(call views_expect_failure,$(CHECK_CELLS) tests/cases/netlist_unknown_cell.v $(CELL_LIBERTY),netlist_unknown_cell,check_netlist_cells)
+	$(call views_expect_failure,$(CHECK_SCAN) $(VIEW_SCAN) --netlist $(VIEW_NETLIST) --cut tests/cases/scan_cut.txt \
+	  $(CELL_LIBERTY),scan_cut,check_scan_description)
 
 # OWN LAYOUT CHECKS
 # Clock arrivals are read at each timing corner and mode from the views' SPEF of that corner.

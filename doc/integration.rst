@@ -7,8 +7,10 @@ takes message headers on its north edge and sends headers on its south edge, bot
 ``fabric_clk`` at 1.0 GHz. The four engines are identical, so one set of views serves every instance.
 
 The port behaviour, header formats and ordering rules are in the note *Planet-PPE interface*. The floorplan
-and budgets behind these figures are derived in *Planet-PPE design specification*. Figures marked "to be
-measured" are filled from the final routed database.
+and budgets behind these figures are derived in *Planet-PPE design specification*. Measured figures come from
+the routed database of the first pass to GDS (run ``main_route``, database of commit ``b99085f``, run record
+*First pass to GDS at six contexts*) and from the whole sign-off run on it, unless a row names another run.
+That database is routed but not clean, so the block is not signed off (see *Known limits*).
 
 Outline
 -------
@@ -16,192 +18,301 @@ Outline
 ==========================  ===================================================================
 Item                        Value
 ==========================  ===================================================================
-Die                         200.88 x 133.92 um, 1.5:1, long side west to east, fixed at RTL
-                            freeze
+Die                         200.88 x 133.92 um, 1.5:1, long side west to east, origin at the
+                            south-west corner
 Core inset                  2.16 um on each side
-Utilization                 53 % after global placement, macros included
-Instances                   47,839 after the clock tree and its repair, fill and taps aside
+Utilization                 52.9 % after global placement, 57.1 % final, macros included
+Instances                   50,980 placed cells, fill and taps aside
 Macros                      2 ``fakeram_256x128``, 4 ``fakeram_256x64``, 4 ``fakeregfile_128x64``
-Signal layers               M1 to M7
-Supply layers               M8 and M9 carry VDD and VSS only, the top level may not route signals
-                            on them over the block
+Signal layers               M1 to M7, obstructed over the whole outline in the abstract
+Supply layers               M8 and M9 carry VDD and VSS only. The chip must not route signals on
+                            them over the block.
 ==========================  ===================================================================
 
-Ports
------
+Pins
+----
 
-Port budgets count from the mean clock arrival at the block's registers, so the chip times its side against
-the same reference. Every input assumes a ``BUFx2_ASAP7_75t_R`` driver and every output a 10 fF load. Minimum
-delays are 0 ps on every port in functional mode.
+Pins are 192 nm deep and 24 nm wide, 32 nm on M6, at two-track spacing or wider. Coordinates are pin centres
+in um from the die's south-west corner, as in the LEF abstract.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 8 12 14 8 32
+   :widths: 28 8 10 8 46
 
-   * - Port group
+   * - Pins
      - Edge
-     - Clock
-     - Budget
-     - Pins
-     - Layer and place
-   * - ``in_valid``, ``in_header``, ``in_ready``
+     - Layer
+     - Count
+     - Place
+   * - ``in_valid``, ``in_ready``, ``in_header``
      - north
-     - ``core_clk``
-     - 560 ps in and out
+     - M5
      - 130
-     - M5, x 64 to 89 um from the core's west edge
+     - x 66.16 to 90.92, in that order, above the inbound queue macros
    * - ``core_clk``, ``core_rst_n``
      - north
-     -
-     -
+     - M5
      - 2
-     - M5, beside ``in_*``
-   * - ``out_valid``, ``out_header``, ``out_ready``
+     - x 91.88 and 92.84
+   * - ``out_valid``, ``out_ready``, ``out_header``
      - south
-     - ``core_clk``
-     - 625 ps in and out
+     - M5
      - 130
-     - M5, x 100 to 125 um
-   * - ``fabric_clk``, ``fabric_rst_n``
+     - x 102.16 to 126.92, in that order, below the egress queue macros
+   * - ``test_mode``, ``scan_en``, ``fabric_rst_n``, ``fabric_clk``
      - south
-     -
-     -
-     - 2
-     - M5, south centre
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5
+     - 4
+     - x 98.17, 99.13, 100.09 and 101.05
+   * - ``scan_in``, ``scan_out``
      - south
-     - both, by chain
-     - 3.0 ns in shift
-     - 34
-     - M5, west part, x 2 to 8 um
+     - M5
+     - 32
+     - x 4.14 to 7.02 and 7.21 to 10.09
    * - ``ring_in``
      - west
-     - ``fabric_clk``
-     - 400 ps in
+     - M4, M6
      - 528
-     - 302 on M4 and 226 on M6 at two-track spacing, within the south 30 um band
+     - 302 on M4 and 226 on M6, y 2.22 to 31.12, within the ring band
    * - ``ring_out``
      - east
-     - ``fabric_clk``
-     - 400 ps out
+     - M4, M6
      - 528
-     - as ``ring_in``
+     - as ``ring_in``, on the same tracks
+
+Neighbouring blocks should put their ring pins on the same M4 and M6 tracks, so that the segment joins by
+abutment or by short straight wires.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's registers, not from the clock pin. The chip
+must time its side of each port against that same reference, which the block's SDC names on a register whose
+arrival lies at the mean. Every input assumes a ``BUFx2_ASAP7_75t_R`` driver and every output a 10 fF load.
+Minimum delays are 0 ps on every port.
+
+=============================================  ==============  ======================  ===============
+Ports                                          Clock           Budget outside (func)   Budget (shift)
+=============================================  ==============  ======================  ===============
+``in_valid``, ``in_header``, ``in_ready``      ``core_clk``    560 ps in and out       as func
+``out_valid``, ``out_header``, ``out_ready``   ``core_clk``    625 ps in and out       as func
+``ring_in``, ``ring_out``                      ``fabric_clk``  400 ps in and out       as func
+``scan_in``, ``scan_out``                      chain's clock   3.0 ns in and out       3.0 ns
+``core_rst_n``, ``fabric_rst_n``               asynchronous    one cycle of the own    one cycle
+                                                               clock to the
+                                                               synchroniser
+=============================================  ==============  ======================  ===============
 
 ``in_ready`` and ``out_valid`` come from flops masked only by the synchronised core reset. ``out_ready`` goes
 into no more than a pop decision and a flop. The registers on each port's paths lie within 30 ps of their
 clock's mean arrival.
 
-Outbound receiver rule
-~~~~~~~~~~~~~~~~~~~~~~
+Clocks
+------
 
-The engine stops accepting inbound headers when its inbound queue is full and stops issuing when its egress
-queue is full. The receiver of ``out_header`` must therefore keep accepting while its own sends to this engine
-are blocked, or two engines that send to each other can deadlock. With its inbound side blocked, an engine can
-still send up to (132 + ``CONTEXTS``) x h + 130 headers, where h is the number of headers its handlers push,
-and the receiver must hold or pass on that many without waiting for ``in_ready``. The interface note gives the
-rule (section *Ordering*), and the model-checking note gives the case that deadlocks without it.
+=============  ==========  ============================================================================
+Clock          Frequency   Notes
+=============  ==========  ============================================================================
+``core_clk``   800 MHz     3 % setup uncertainty and 8 ps hold uncertainty. Gated inside in two levels.
+``fabric_clk`` 1.0 GHz     Clocks only the ring's two ranks. Asynchronous to ``core_clk``, and nothing
+                           crosses between the two inside the block.
+=============  ==========  ============================================================================
 
-The home protocol also assumes that the headers of this engine reach each node in the order in which they
-leave ``out_header``. The network between the engines and the nodes must keep that order per destination.
+The chip's clock tree must allow for the block's insertion delay, which is the mean register arrival from
+the clock pin in the whole sign-off run (both modes give the same figures):
 
-Clocks and resets
------------------
+==============  ==========  ==========  ==========
+Clock           SS          TT          FF
+==============  ==========  ==========  ==========
+``core_clk``    438.9 ps    313.5 ps    243.1 ps
+``fabric_clk``  231.7 ps    167.3 ps    130.5 ps
+==============  ==========  ==========  ==========
 
-==================  ==========  ====================  ================================================
-Signal              Frequency   Relationship          Notes
-==================  ==========  ====================  ================================================
-``core_clk``        800 MHz     asynchronous to       3 % setup uncertainty, 8 ps hold. Gated inside in
-                                ``fabric_clk``        two levels. Mean register arrival 469 ps at SS.
-``fabric_clk``      1.0 GHz     asynchronous to       clocks only the ring's two ranks. Mean register
-                                ``core_clk``          arrival 247 ps at SS.
-``core_rst_n``      async       synchronised to       active low, at least 8 ``core_clk`` cycles
-                                ``core_clk``
-``fabric_rst_n``    async       synchronised to       active low, at least 8 ``fabric_clk`` cycles
-                                ``fabric_clk``
-==================  ==========  ====================  ================================================
-
-Nothing crosses between the clocks inside the block. Each reset acts on its own domain only, and either may
-be applied alone, in mid-traffic, or together with the other. The edges at which each domain enters and
-leaves reset, and what the ring's sideband bits carry around a fabric reset, are in the interface note,
-section *Resets*. Core reset empties both queues, stops every handler, clears the enable bit and the dispatch
-table, and starts a 256-cycle directory sweep. The microcode store keeps its content, so after a core reset
-the engine needs only its dispatch entries and a control packet to run again.
-
-Until a configuration packet sets the enable bit, ordinary messages are returned as refused headers (type
-``0x3e``), and the sender is expected to resend them.
-
-Scan
-----
-
-=========  ===========================  =================================================================
-Mode       Pins                         Use
-=========  ===========================  =================================================================
-``func``   ``scan_en`` = 0,             functional operation. ``scan_out`` has no defined value.
-           ``test_mode`` = 0
-``shift``  ``scan_en`` = 1,             scan shift at 100 MHz on both clocks. Every clock gate is open and
-           ``test_mode`` = 1            the reset synchronisers are bypassed, so the reset pins act
-                                        directly and must be held high.
-=========  ===========================  =================================================================
-
-Chains 0 to 13 run on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. In shift mode the tester owns 30 %
-of the 10 ns cycle at each end of a chain, so ``scan_in`` and ``scan_out`` carry 3.0 ns input and output
-delays. Chain lengths are about 414 flops on the core chains and 528 on the fabric chains (to be measured).
-The SRAMs are outside the chains, and their contents after a test are undefined.
+At SS the core registers spread from 389.7 to 566.7 ps and the ring flops from 220.8 to 241.5 ps
+(``make check-layout`` on the same database). The skew between the port registers is 61 ps at SS.
 
 Ring segment
 ------------
 
 The ring enters on the west edge and leaves on the east edge within the south 30 um of the core, the ring
-band. ``ring_out`` at each ``fabric_clk`` edge carries ``ring_in`` of two edges earlier (interface note,
-section *Ring segment*). Rank A stands 40 to 60 um in from the west core edge and rank B 40 to 60 um in from
-the east core edge. The port paths to them need about 75 ps on the way in and 115 ps on the way out, of the
-570 ps that each 400 ps budget leaves. Neighbouring blocks should line up their ring pins with the same M4 and M6 tracks so that the segment
-joins by abutment or short straight wires. The ring's power counts in this block's full-load and IR figures.
+band. Outside reset it takes exactly two ``fabric_clk`` cycles edge to edge: a word sampled at ``ring_in`` at
+edge n appears on ``ring_out`` after edge n + 1 and is taken by the east neighbour at edge n + 2. Rank A
+stands 40 to 60 um in from the west core edge and rank B 40 to 60 um in from the east core edge. At SS the
+1,056 ring flops lie within 10.9 ps of both ranks' mean arrival. The ring's power counts in this block's
+full-load and IR figures.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin, and each is synchronised in its own domain. Each
+reset must be held for at least 8 cycles of its own clock. Shorter pulses are not supported. Either may be
+applied alone, in mid-traffic, or together with the other, and each acts on its own domain only. Counting the
+rising edges of the domain's clock after the pin changes:
+
+- from the 2nd edge after ``core_rst_n`` falls, ``in_ready`` and ``out_valid`` are low, and every control
+  register takes its reset value from the 3rd edge. Headers transferred at the 1st and 2nd edge are lost.
+- the core domain leaves reset at the 4th edge after ``core_rst_n`` rises, so a header can be transferred at
+  the 5th edge. The directory then sweeps its 1,024 entries in 256 cycles before the first dispatch.
+- ``fabric_rst_n`` follows the same edge counts on ``fabric_clk``. The sideband bits ``ring_out[527:512]``
+  are zero from the 3rd edge after the fall to the 4th edge after the rise, and the data bits keep flowing.
+
+Core reset empties both queues, stops every handler and clears the enable bit and the dispatch table. The
+microcode store keeps its content but is undefined after power-up.
+
+Configuration
+-------------
+
+The engine is configured in band, by configuration packets (type 63) on the inbound port. After power-up we
+load it in this order:
+
+1. The microcode, two packets per microinstruction: code low (operation 1) and then code high (operation 2)
+   with the address.
+2. A dispatch entry (operation 3) for every message type that has a handler. A type without a valid entry
+   starts at address 0, which must hold a handler that answers with an error header.
+3. A control packet (operation 0) that sets the enable bit.
+
+Every configuration packet waits until every older message has finished and then acts, so packets can be
+sent at any time. While the enable bit is clear, ordinary messages are returned on ``out_header`` as refused
+headers and the sender must send them again. After a core reset only the dispatch entries and the control
+packet are needed again.
+
+Outbound receiver rule
+----------------------
+
+The engine stops accepting inbound headers when its inbound queue is full, and stops issuing when its egress
+queue is full. The receiver of ``out_header`` must therefore keep accepting while its own sends to this
+engine are blocked, or two engines that send to each other can deadlock. With its inbound side blocked, an
+engine can still send up to (132 + ``CONTEXTS``) x h + 130 headers, where h is the number of headers each of
+its handlers pushes. At the six contexts of this release that is 138 x h + 130, or 406 for h = 2. The
+receiver must hold or pass on that many without waiting for ``in_ready``. The interface note gives the rule
+(section *Ordering*), and the model-checking note gives the case that deadlocks without it.
+
+The home protocol also assumes that the headers of this engine reach each node in the order in which they
+leave ``out_header``. The network between the engines and the nodes must keep that order per destination.
+
+Scan
+----
+
+Full scan runs through 16 chains of ``SDFH`` flops. The scan description (``ppe_scan.tsv`` among the views)
+lists each chain's flops in order from ``scan_in``.
+
+=========  ==============  ======  ============================  ============
+Chains     Clock           Flops   Length                        Shift
+=========  ==============  ======  ============================  ============
+0 to 13    ``core_clk``    7,327   523 (chains 3, 5, 9, 11 and   5.2 us a load
+                                   13 have 524)
+14, 15     ``fabric_clk``  1,056   528                           5.3 us a load
+=========  ==============  ======  ============================  ============
+
+In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 100 MHz. Every clock gate is then
+open through its test pin, and ``test_mode`` bypasses the reset synchronisers, so ``core_rst_n`` and
+``fabric_rst_n`` act on the flops directly and must be held high. The tester owns 30 % of the 10 ns cycle at
+each end of a chain, which gives ``scan_in`` and ``scan_out`` their 3.0 ns delays. The eight synchroniser
+flops, four per reset, are not scanned. The SRAMs are outside the chains, and their content after a test is
+undefined. In functional mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_out`` has no defined
+value.
+
+Supply
+------
+
+The block has one VDD and one VSS net, at 0.63 V at the slow corner. It needs 12 bumps on a 50 um grid over
+the die, six per rail in a checkerboard, with the first VDD bump 25 um in from the die's south-west corner:
+
+=====  ==============  ==============
+y      VDD bumps at x  VSS bumps at x
+=====  ==============  ==============
+25     25, 125         75, 175
+75     75, 175         25, 125
+125    25, 125         75, 175
+=====  ==============  ==============
+
+Each bump lands on the two M9 straps of its net under its 16 um pad, which the LEF gives as the supply pins.
+The bump map among the views (``ppe_bumps.tsv``) lists the feed points, and the grid map (``ppe_grid.tsv``)
+gives each supply layer as it stands in the database:
+
+=====  =============  ===========  ============  =================================================
+Layer  Direction      Width (um)   Pitch (um)    Notes
+=====  =============  ===========  ============  =================================================
+M1,    horizontal     0.018        0.54          rails on every row
+M2
+M5     vertical       0.120        5.40          each net, VSS 0.19 um west of VDD
+M6     horizontal     0.288        5.40          none in the ring band, the first at y 35.1
+M7     vertical       0.544        10.80         18 VDD and 19 VSS straps
+M8     horizontal     1.600        10.00         VDD centres at y 7.5 + 10 k, VSS at y 2.5 + 10 k
+M9     vertical       1.600        10.00         VDD centres at x 7.5 + 10 k, VSS at x 2.5 + 10 k
+=====  =============  ===========  ============  =================================================
+
+The IR limit of 2.4 % at full load (3 % at 1.25 times full-load power) is this block's own share. The drop
+of the chip's grid above the bumps comes on top of it.
 
 Power
 -----
 
-The supply is one VDD and one VSS net at 0.63 V at the slow corner, fed by bumps on a 50 um grid over the
-block, VDD and VSS alternating as a checkerboard with the first VDD bump 25 um in from the die's south-west
-corner. On the 192 x 128 um outline that is six bumps per rail. Each bump lands on the M9 straps under its
-footprint.
+All figures are at SS (0.63 V, 100 C). SRAM power is the requirements' per-macro figure weighted by each
+macro's enable duty in the workload, so it is an estimate.
 
-===============================================  =================  ================
-Figure                                           Target             Measured
-===============================================  =================  ================
-Core-clock standard-cell power at full load      reference          to be measured
-Idle ratio (clocks running, no messages)         at most 15 %       to be measured
-Quarter-load ratio                               at most 40 %       to be measured
-SRAMs enabled in an idle cycle                   none               to be measured
-Leakage at SS                                    at most 0.3 mW     to be measured
-Static IR drop at full load, per rail            at most 2.4 %      to be measured
-SLVT share of instances                          at most 25 %       to be measured
-===============================================  =================  ================
+===============================================  =================  ====================  =========================
+Figure                                           Target             Measured              Run
+===============================================  =================  ====================  =========================
+Full-load power                                  none               18.07 mW              sign-off ``power``
+SRAMs at full load, duty-weighted                none               6.36 mW               sign-off ``power``
+Leakage                                          0.3 mW (budget)    0.332 mW              sign-off ``power``
+Idle core-clock cell power                       at most 15 %       17.6 % (1.030 of      ``make power-ratio``
+                                                                    5.838 mW)
+Quarter-load core-clock cell power               at most 40 %       44.8 % (2.617 mW)     ``make power-ratio``
+SRAMs enabled in an idle cycle                   none               none in 8,000         ``make sram-idle``
+                                                                    idle cycles
+Static IR drop at full load                      at most 2.4 %      6.05 % VSS,           sign-off ``ir``
+                                                                    5.34 % VDD
+SLVT share of instances                          at most 25 %       3.3 %                 ``make check-layout``
+===============================================  =================  ====================  =========================
 
-The IR limit of 2.4 % at full load is 3 % at 1.25 times full-load power, and it is this block's own share. The
-drop of the chip's grid above the bumps adds to it. SRAM power in these figures is the requirements' per-macro
-figure weighted by each macro's enable duty in the workload. The kit's SRAM Liberty charges every clock edge
-whether the macro is enabled or not, so a chip-level power analysis that reads the block's Liberty must count
-the SRAMs the same way to avoid about 30 mW of phantom SRAM power.
+The kit's SRAM Liberty charges every clock edge whether the macro is enabled or not, so a chip-level power
+analysis that reads the block's netlist with those views must count the SRAMs the same way to avoid about
+30 mW of phantom SRAM power.
 
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout. Timing views are written in a session with one corner
-each, from constraints without a driving cell on the clock ports.
+``make views`` builds every view from the final database into ``build/views`` and then checks them
+(``make check-views``). Each check is also shown failing on a bad input (``make check-views-fails``).
 
-==================================  ==============================================  ================
-View                                Content                                         Status
-==================================  ==============================================  ================
-GDS                                 final layout, macros as the kit's abstracts     to be built
-Final netlist                       routed and repaired netlist, scan stitched      to be built
-LEF abstract                        outline, pins, obstructions up to M7, supply    to be built
-                                    pins on M9
-Liberty                             SS (0.63 V, 100 C), TT and FF, one file each    to be built
-SPEF                                extracted parasitics at each corner             to be built
-SDC                                 ``func`` and ``shift`` modes                    to be built
-IR report                           static drop per rail at full load, drop map     to be measured
-Power ratios                        idle and quarter-load ratios from the workload  to be measured
-==================================  ==============================================  ================
+=========================================  ===================================================================
+View                                       Content
+=========================================  ===================================================================
+``ppe.gds`` (``make gds``)                 final layout. The SRAMs are the kit's empty abstracts.
+``ppe.v``                                  final netlist, scan stitched, without fill, decap and taps
+``ppe_physical.v``                         the same with every physical-only cell
+``ppe.lef``                                outline, every pin with its layer and place, obstructions on M1 to
+                                           M7 over the whole outline, the M8 straps and the M9 straps away
+                                           from the bumps as obstructions, supply pins on M9 under each bump
+``ppe_SS.lib``, ``ppe_TT.lib``,            timing models, one session a corner
+``ppe_FF.lib``
+``ppe_SS.spef``, ``ppe_TT.spef``,          extracted parasitics, from the kit's one set of extraction rules
+``ppe_FF.spef``                            at every corner
+``ppe_func.sdc``, ``ppe_shift.sdc``        constraints by mode, with the port budgets' reference registers
+``ppe_scan.tsv``                           chains, flops left off and the shift protocol
+``ppe_bumps.tsv``, ``ppe_grid.tsv``        bump feed points and supply grid
+=========================================  ===================================================================
 
-The macro views are typical-only, so every figure that rests on an SRAM path is an estimate.
+The timing models carry nominal delays. They are written without the SDC's driving cell and output load,
+since the model writer counts a driving cell into every arc and adds each table load to the load already on
+the port. They leave out the 5 % OCV derate, the SRAMs' 10 % derate and the clock uncertainty, which the chip
+applies. ``make check-views`` compares 4,044 arc values a corner (setup and hold of the inputs, clock-to-output
+at 10 fF) with OpenSTA on the database at that corner. Every one agrees within 5 ps except the clock-to-output
+of ``in_ready``, which the models give 14.1 ps (SS), 9.3 ps (TT) and 6.6 ps (FF) early. Its worst path in
+OpenSTA starts at the last stage of the core reset synchroniser and passes the reset mask, and the models
+appear to leave that path out. The chip should add that margin to ``in_ready`` until the models are mended.
+The resets are timed by a maximum delay alone, so their arcs are not compared.
+
+Known limits
+------------
+
+- The block is not signed off. The database has unresolved routing violations, and with them DRC markers,
+  shorts in LVS and slew misses. Setup misses by 28.5 ps at SS and hold by 13.4 ps at FF. The release notes
+  list every open item with its figure.
+- The static IR drop of 6.05 % is well over the block's 2.4 % share, and must be mended inside the block.
+- The Liberty models give ``in_ready`` up to 14.1 ps too early (see *Hand-off views*).
+- The SRAM macros have typical-only views. Every path through an SRAM is timed with a 10 % derate at every
+  corner, and its figures, like the SRAM power, are estimates. The Liberty models inherit this.
+- Timing in the views rests on the unfinished route, and every figure here will change with the next pass.
