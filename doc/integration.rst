@@ -110,13 +110,13 @@ clock's mean arrival.
 Clocks
 ------
 
-=============  ==========  ============================================================================
-Clock          Frequency   Notes
-=============  ==========  ============================================================================
-``core_clk``   800 MHz     3 % setup uncertainty and 8 ps hold uncertainty. Gated inside in two levels.
-``fabric_clk`` 1.0 GHz     Clocks only the ring's two ranks. Asynchronous to ``core_clk``, and nothing
-                           crosses between the two inside the block.
-=============  ==========  ============================================================================
+==============  ==========  ============================================================================
+Clock           Frequency   Notes
+==============  ==========  ============================================================================
+``core_clk``    800 MHz     3 % setup uncertainty and 8 ps hold uncertainty. Gated inside in two levels.
+``fabric_clk``  1.0 GHz     Clocks only the ring's two ranks. Asynchronous to ``core_clk``, and nothing
+                            crosses between the two inside the block.
+==============  ==========  ============================================================================
 
 The chip's clock tree must allow for the block's insertion delay, which is the mean register arrival from
 the clock pin in the whole sign-off run (both modes give the same figures):
