@@ -170,7 +170,7 @@ ci:
 # targets that signoff does not measure. Every part runs, and the target fails if any failed.
 OWN_CHECKS = scan-sim reset-sim sram-idle power-config-check power-ratio check-layout
 # Each own check is also shown failing on its bad input in tests/cases.
-OWN_CHECK_FAILS = scan-sim-fails reset-sim-fails sram-idle-fails power-config-fails power-ratio-fails \
+OWN_CHECK_FAILS = scan-sim-fails reset-sim-fails sram-idle-fails power-config-fails power-ratio-fails check-views-fails \
   check-layout-fails
 
 signoff: final

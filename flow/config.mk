@@ -14,9 +14,8 @@ export CORNERS ?= slow fast
 # ROUTING
 # M8 and M9 carry power only.
 export MAX_ROUTING_LAYER = M7
-# Held-back share of each layer's tracks in global routing. At 25 % global routing looped on 77 overflowed
-# edges where the ring's 528 wires enter the east rank's region, and so did half of M2 with 30 % of M3
-# (201 edges, all in the ring band). At 12 % it routes, with 46 % of M2 in use.
+# Held-back share of each layer's tracks in global routing, the platform's own 25 %. The first pass needed
+# 12 % to route at a placement density of 0.62, and its detailed routing then did not converge.
 export ROUTE_LAYER_ADJUSTMENT ?= 0.25
 # Detailed routing is most of the run and scales with threads; its result depends on the count, so it is fixed.
 export ROUTE_THREADS = 12
@@ -62,8 +61,8 @@ export SCAN_CHAINS_FABRIC = 2
 
 # PLACEMENT
 # Global placement aims at the uniform density of the area open to logic plus this margin (see
-# global_place.tcl), with cells padded by the sites given on each side. Detailed placement keeps its own
-# padding in every stage, for pin access on M1 and M2.
+# global_place.tcl), with cells padded by the sites given on each side. Padding in detailed placement
+# crashes the legaliser on the ring ranks' groups (DPL checkPadding), so it stays at 0.
 export PLACE_DENSITY_MARGIN ?= 0.08
 export GPL_PADDING ?= 2
 export DPL_PADDING ?= 0
