@@ -79,7 +79,7 @@ route: grt
 eco: route
 	$(STAMP) $(FLOW_BUILD)/5_3_eco.stamp --log $(LOGS)/5_3_eco.log \
 	  --inputs $(FLOW_BUILD)/5_2_route.odb flow/setup.tcl flow/eco.tcl $(SDC_FILES) \
-	  --settings $(call settings,$(SYNTH_SETTINGS) $(ROUTE_SETTINGS) DPL_PADDING ECO_HOLD_MARGIN) \
+	  --settings $(call settings,$(SYNTH_SETTINGS) $(ROUTE_SETTINGS) DPL_PADDING ECO_HOLD_MARGIN ECO_SETUP_MARGIN) \
 	  --outputs $(FLOW_BUILD)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl
 
 FINAL_SOURCE = $(if $(filter 1,$(RUN_ECO)),5_3_eco,5_2_route)

@@ -19,13 +19,14 @@ export MAX_ROUTING_LAYER = M7
 export ROUTE_LAYER_ADJUSTMENT ?= 0.25
 # Detailed routing is most of the run and scales with threads; its result depends on the count, so it is fixed.
 export ROUTE_THREADS = 12
-# At 12 % the first detailed routing pass takes 39 minutes on twelve threads and leaves 82,445 violations,
-# and the second runs longer. Routing stops after the second pass (the count starts at 0), so that a
-# routed database reaches sign-off, and the routing stays open. The ECO waits for a clean route.
-export DETAIL_ROUTE_END_ITER = 1
-export RUN_ECO = 0
+# The router runs to convergence. A pass cap, for a trial only, goes in DETAIL_ROUTE_END_ITER (the count
+# starts at 0).
+export DETAIL_ROUTE_END_ITER ?=
+export RUN_ECO ?= 1
 # The ECO repairs hold 5 ps past zero on extracted parasitics, which sign-off's extraction follows closely.
 export ECO_HOLD_MARGIN = 5
+# Leakage recovery after routing keeps this much setup slack (ps) on every path it touches.
+export ECO_SETUP_MARGIN = 10
 
 # SYNTHESIS
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which swaps to SDFH.
@@ -43,8 +44,9 @@ export SYNTH_NOABC ?= 1
 export CORE_UTILIZATION ?= 53
 # The outline's long side runs west to east.
 export DIE_ASPECT = 1.5
-# The die follows from CORE_UTILIZATION unless DIE_WIDTH (um) fixes it; the first trial used 192.
-export DIE_WIDTH ?=
+# The die follows from CORE_UTILIZATION unless DIE_WIDTH (um) fixes it. The outline was frozen with the RTL
+# at 200.88 x 133.92 um.
+export DIE_WIDTH ?= 200.88
 export CORE_MARGIN = 2.16
 # Cell area after global placement over the synthesized area with scan flops: taps, port buffers and
 # the timing-driven placer's repairs, measured at 1.13 on the trial placement.
@@ -84,6 +86,7 @@ export SRAM_CLOCK_LEAD = 20
 export SRAM_CLOCK_LEAD_INBOUND = 50
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 export SRAM_CLOCK_BUFFER_DELAY = 25
-# Hold is repaired 10 ps past zero at both corners, for the difference between the flow's estimate and
-# sign-off's extraction.
-export HOLD_MARGIN = 10
+# Hold is repaired 3 ps past zero at both corners before routing. At 10 ps, 2,354 of the first pass's 6,619
+# hold buffers served endpoints that met hold without them at both corners on placement estimates, which
+# are pessimistic at FF. The ECO on extracted parasitics repairs what is left.
+export HOLD_MARGIN ?= 3

@@ -6,6 +6,8 @@ read_mode func 1
 
 # DETAILED ROUTE
 # The layers are set_routing_layers' from the setup, M2 to M7, with pin access on M1.
-detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) -verbose 1
+set arguments [list -output_drc $build_dir/reports/5_2_route_drc.rpt -verbose 1]
+if {$::env(DETAIL_ROUTE_END_ITER) ne ""} { lappend arguments -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) }
+detailed_route {*}$arguments
 check_antennas -report_file $build_dir/reports/5_2_antennas.rpt
 write_db $build_dir/5_2_route.odb

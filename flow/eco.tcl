@@ -30,9 +30,19 @@ proc net_terminals {} {
 set before [net_terminals]
 
 # REPAIR ON EXTRACTED PARASITICS
+# Slew and load first, then setup and hold in func, then hold again in shift, whose scan paths func
+# leaves untimed.
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+read_mode shift 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+read_mode func 1
+
+# LEAKAGE RECOVERY
+# Cells with setup slack to spare go back to a higher Vt of the same footprint, which needs no new wires.
+repair_timing -recover_power 100 -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint
 detailed_placement
 check_placement -verbose
 global_connect
@@ -52,3 +62,12 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
 write_db $build_dir/5_3_eco.odb
+
+# TIMING AFTER THE ECO
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach mode {func shift} {
+  read_mode $mode 1
+  puts "ECO $mode"
+  report_worst_slack -max
+  report_worst_slack -min
+}

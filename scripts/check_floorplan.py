@@ -14,6 +14,7 @@ except ImportError:
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TOLERANCE = 0.5  # um, for snapping to the placement and track grids
+FROZEN_DIE = (200.88, 133.92)  # um, the outline fixed at RTL freeze
 
 failures = []
 
@@ -54,6 +55,8 @@ def check_settings(settings):
     check(float(settings["CORE_UTILIZATION"]) == 53.0,
           f"outline: the flow targets {settings['CORE_UTILIZATION']} % utilization, the specification 53 %")
     check(float(settings["DIE_ASPECT"]) == 1.5, f"outline: aspect {settings['DIE_ASPECT']}, expected 1.5")
+    check(abs(float(settings["DIE_WIDTH"]) - FROZEN_DIE[0]) < 0.01,
+          f"outline: the flow's die width is {settings['DIE_WIDTH']} um, frozen at {FROZEN_DIE[0]} um")
     check(float(settings["RING_BAND_HEIGHT"]) >= 30.0,
           f"ring band: {settings['RING_BAND_HEIGHT']} um high, the floorplan needs 30")
     check(float(settings["MACRO_HALO"]) >= 2.0, f"macros: halo {settings['MACRO_HALO']} um, at least 2 needed")
@@ -69,6 +72,8 @@ def check_outline(block, dbu, settings, utilization_window):
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     check(abs(die_width / die_height - 1.5) < 1e-3,
           f"outline: die {die_width:.2f} x {die_height:.2f} um is not 1.5:1 with the long side west to east")
+    check(abs(die_width - FROZEN_DIE[0]) < 0.01 and abs(die_height - FROZEN_DIE[1]) < 0.01,
+          f"outline: die {die_width:.2f} x {die_height:.2f} um, frozen at {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
 
     cells = macros = 0.0
     for inst in block.getInsts():
@@ -332,7 +337,7 @@ def main():
     parser.add_argument("--legal", action="store_true", help="the cells are legalised: hold them to the halos too")
     arguments = parser.parse_args()
 
-    names = ["MAX_ROUTING_LAYER", "CORE_UTILIZATION", "DIE_ASPECT", "RING_BAND_HEIGHT", "MACRO_HALO",
+    names = ["MAX_ROUTING_LAYER", "CORE_UTILIZATION", "DIE_ASPECT", "DIE_WIDTH", "RING_BAND_HEIGHT", "MACRO_HALO",
              "SCAN_CHAINS_CORE", "SCAN_CHAINS_FABRIC"]
     settings = {name: os.environ.get(name) for name in names}
     settings.update(dict(item.split("=", 1) for item in arguments.setting))

@@ -1,0 +1,80 @@
+Closure at the frozen outline
+=============================
+
+The first pass to GDS (database of ``b99085f``) ended SIGNOFF FAIL on routing, DRC, LVS, slack, slew and IR
+drop, and the own power-ratio check failed. This record takes each class in turn: what the reports showed,
+the cause, the fix and the figures before and after. The outline stays 200.88 x 133.92 um, and the targets,
+margins and layers stay as they were.
+
+Class 1: floorplan, grid and placement
+--------------------------------------
+
+Where the router failed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass's router report (``5_2_route_drc.rpt``, 32,606 markers after two passes) binned by 20 um of
+the die shows the markers in the core logic between the microcode banks and the directory ways, not in the
+ring band:
+
+.. code-block:: text
+
+   y \ x   0    20    40    60    80   100   120   140   160   180   200
+    120    0     0    92    63    19    21    45     0     1     0     0
+    100    0    12    58    60    50   726  1185   279     0     0     0
+     80    0     6   406  1390  1994  3104  1927   167     3     2     0
+     60    0     0   553  1876  3087  2880  2631   321     1     0     0
+     40    7    28   676  1675  1851   111   810   868   131     0     0
+     20   97    63   903    58    56   201   417  1059   147     1     0
+      0  201     0    19     1     0     6   157    97     5     2     0
+
+Of them, 14,998 lie on M2 and 9,234 on M3, mostly end-of-line keep-outs, shorts and spacing beside cell
+pins. A fixed placement density of 0.62 packed the logic at that density in the centre and left rows empty
+around the macros, so pin access failed where the cells were packed.
+
+The grid's M2 to M5 via stacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M5 and M6 straps are at 5.4 um, the pitch of the platform's own grid (its M1-M2-M5-M6 strategy), and
+each M5 strap meets every M2 rail through a stack of V2, M3, V3, M4 and V4. Folding the M2 to M4 markers of
+the core (y above 40 um, 27,292 markers) onto the 5.4 um strap period shows an excess within about 0.4 um of
+the stacks: 4,056 markers in the two 0.2 um bins over the stacks against about 1,800 for an even spread,
+so the stacks account for about 8 % of the markers. The pitch stays, since IR drop needs the straps and the
+density was the main cause.
+
+IR drop in the ring band
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drop map of the first pass (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``), as the worst
+drop in each 20 um square in percent of 0.63 V, VSS:
+
+.. code-block:: text
+
+   y \ x   0     20    40    60    80    100   120   140   160   180
+    120  0.00  1.59  1.69  1.57  1.62  1.17  1.12  0.97  0.80  0.00
+    100  0.00  1.41  1.78  1.53  1.38  1.16  1.09  1.01  0.92  0.90
+     80  1.48  1.41  1.69  1.40  1.29  1.15  0.98  0.97  0.96  0.00
+     60  0.00  1.44  1.58  1.40  1.31  1.47  1.13  1.06  1.01  0.98
+     40  1.78  2.17  2.14  1.55  1.32  1.43  1.26  1.22  1.09  0.94
+     20  4.37  4.82  4.97  4.27  3.08  2.57  3.11  3.93  3.91  3.77
+      0  5.60  5.89  6.05  5.37  3.91  3.24  3.84  4.81  4.80  4.85
+
+Every square of the ring band fails and none above it does. No M6 strap ran in the band, and M5 and M7 are
+both vertical, so the band's M5 straps reached M6 and the bumps only at the band's top edge, up to 30 um
+along a 0.12 um strap. Two M6 pairs of the grid now run through the band, every third pair from the second
+(y 7.9 and 24.1 um), and the ring's pins skip the M6 slots beside them. The band keeps 532 pin slots for
+its 528 pins. Each bump now also feeds its M9 straps at five points along their run under the 16 um pad,
+where it fed one point at the pad's centre.
+
+A static IR estimate (the sign-off's layer resistances and the first pass's per-instance power, mapped by
+instance name onto a placed database, with OpenROAD's solver) separates the two changes. The same
+estimate on the first pass's final database gives sign-off's 5.34 % and 6.05 % exactly.
+
+=========================================  ========  ========
+Placed database, estimate                  VDD       VSS
+=========================================  ========  ========
+First pass grid, one point a bump strap    4.28 %    4.81 %
+First pass grid, five points               4.00 %    4.08 %
+Band straps and five points                0.93 %    1.07 %
+=========================================  ========  ========
+
+The placed database has no clock tree or hold buffers yet, so the estimate leaves out their power.
