@@ -13,7 +13,7 @@ settings = $(foreach name,$(1),'$(name)=$(strip $($(name)))')
 
 SYNTH_SETTINGS = VT_FLAVOURS MACROS DONT_USE_CELLS SYNTH_CLOCK_PERIOD ABC_SCRIPT ADDER_MAP SYNTH_NOABC
 FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_ASPECT DIE_WIDTH CORE_MARGIN SYNTH_TO_PLACE_GROWTH MACRO_HALO \
-  RING_BAND_HEIGHT RING_BAND_DENSITY
+  RING_BAND_HEIGHT RING_BAND_DENSITY MACRO_POCKET_DENSITY
 PLACE_SETTINGS = CORNERS PLACE_DENSITY_MARGIN GPL_PADDING DPL_PADDING TIMING_DRIVEN ROUTABILITY_DRIVEN \
   SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC
 ROUTE_SETTINGS = MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS
@@ -58,14 +58,14 @@ place: gplace
 cts: place
 	$(STAMP) $(FLOW_BUILD)/4_cts.stamp --log $(LOGS)/4_cts.log \
 	  --inputs $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/scan_chains_placed.tsv flow/setup.tcl flow/scan.tcl \
-    flow/cts.tcl $(SDC_FILES) \
+    flow/cts.tcl flow/inbound.tcl $(SDC_FILES) \
 	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)) \
 	  --outputs $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/scan_chains.tsv -- $(OPENROAD) flow/cts.tcl
 
 # ROUTING
 grt: cts
 	$(STAMP) $(FLOW_BUILD)/5_1_grt.stamp --log $(LOGS)/5_1_grt.log \
-	  --inputs $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC_FILES) \
+	  --inputs $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/global_route.tcl flow/inbound.tcl $(SDC_FILES) \
 	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)) \
 	  --outputs $(FLOW_BUILD)/5_1_grt.odb -- $(OPENROAD) flow/global_route.tcl
 
@@ -78,7 +78,7 @@ route: grt
 # The last violations are repaired on extracted parasitics of the routed database.
 eco: route
 	$(STAMP) $(FLOW_BUILD)/5_3_eco.stamp --log $(LOGS)/5_3_eco.log \
-	  --inputs $(FLOW_BUILD)/5_2_route.odb flow/setup.tcl flow/eco.tcl $(SDC_FILES) \
+	  --inputs $(FLOW_BUILD)/5_2_route.odb flow/setup.tcl flow/eco.tcl flow/inbound.tcl $(SDC_FILES) \
 	  --settings $(call settings,$(SYNTH_SETTINGS) $(ROUTE_SETTINGS) DPL_PADDING ECO_HOLD_MARGIN ECO_SETUP_MARGIN) \
 	  --outputs $(FLOW_BUILD)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl
 

@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone, by work
 it. Each row is a fault that was shown with a failing case, with its fix in the plan and the run that covers
 it. Rows O, L and B come from the first review (ordinary operation, limits and mode changes, budgets). Rows
 R1 to R4 come from a second review of the fixed plan, R5 from the first bench runs, and R6 to R11 from a
-review of the plan as changed after them. Bench runs are named by their plusargs, and the other runs are the
+review of the plan as changed after them. Rows C1 to C8 come from a reading of the first pass to GDS, its
+layout picture and its records, each settled by the run named in its last column. Bench runs are named by their plusargs, and the other runs are the
 sign-off command, the project's own scripts and the Murphi models.
 
 .. list-table::
@@ -201,3 +202,61 @@ sign-off command, the project's own scripts and the Murphi models.
      - Bump rows are derived from the chosen outline, and M8 and M9 are sized for the worst corner distance
        of that outline.
      - sign-off IR run with the bumps as sources at the frozen outline
+   * - C1
+     - The first pass placed at a fixed density of 0.62. The logic packed to that density in the centre and
+       left rows empty around the macros, and the router's 32,606 markers sat there, mostly end-of-line
+       keep-outs, shorts and spacing beside pins on M2 and M3.
+     - high
+     - Global placement aims at the uniform density of the area open to logic plus 0.08, with two sites of
+       padding on each cell. Logic may take half of the band between the ranks and a fifth west and east of
+       them, where a trial at half everywhere crowded the microcode banks' south-east corner.
+     - router markers by 20 um square (run record *Closure at the frozen outline*), global route at the
+       stock 25 % held back
+   * - C2
+     - The M2 to M5 via stacks of the grid's M5 straps take M3 and M4 tracks every 5.4 um of every row.
+     - low
+     - The pitch is the platform's own grid strategy, not half of it. Markers folded onto the strap period
+       show about 8 % of them beside the stacks, so the pitch stays for IR drop and density was fixed first.
+     - router markers by strap phase (run record *Closure at the frozen outline*)
+   * - C3
+     - No M6 strap ran in the ring band, so its M5 straps reached M7 only at the band's top edge, up to
+       30 um away, and every 20 um square of the band failed IR drop (up to 6.05 %) while none above it did.
+     - high
+     - Two M6 pairs of the grid run through the band and the ring pins skip the slots beside them. Each bump
+       feeds its M9 straps at five points along their run under the pad.
+     - sign-off IR run and its drop map; placed-database estimate 4.28 and 4.81 % before, 0.93 and 1.07 %
+       after
+   * - C4
+     - 6,619 hold buffers, 13 % of the instances. The inbound queue's write data took 999 of them, and
+       random ``in_header`` data toggled them in every idle cycle (0.353 of the idle 1.030 mW). 2,354 served
+       only the flow's 10 ps margin on estimates that are pessimistic at FF.
+     - medium
+     - The inbound queue's write data are ``in_header`` ANDed with ``in_valid``, its macros are clocked
+       50 ps ahead, within the port registers' window, and the flow repairs hold 3 ps past zero before
+       routing, leaving the rest to the ECO on extracted parasitics.
+     - ``make hold-report``, ``make power-breakdown``, ``make lockstep``, hold buffer count after the tree
+   * - C5
+     - The unit gates of the sequencer and register file, the header gates and the dispatch table's entry
+       gates took enables that settled 114 to 194 ps late before repair, against the plan's registered
+       enables.
+     - medium
+     - Each enable is a flop set one cycle ahead (row R6), and a table write is staged for one cycle.
+     - ``make lockstep`` (10.4 M cycles against the frozen RTL), bench, mutants and coverage
+   * - C6
+     - At a quarter load the sequencer's unit gate was open in every cycle, as at full load, because one
+       running handler keeps an instruction in some stage. The quarter-load ratio was 44.8 %.
+     - high
+     - The sequencer's state, PCs, fetch and S4 control have gates of their own, with registered enables.
+     - ``make gate-duty``, ``make power-ratio``, ``make power-breakdown``
+   * - C7
+     - Detailed routing was capped at two passes after a global route with 12 % of each layer held back.
+     - medium
+     - Global routing holds back the platform's 25 %, and the router runs to convergence.
+     - global and detailed routing of the closure run
+   * - C8
+     - Two control mutants survived because no port shows them: a way enabled beside the addressed one in a
+       raw access, and reset not reaching the register file's unit gate.
+     - low
+     - A white-box bench checks each way's enable against the raw packets and every gate open in every
+       core reset cycle. It catches both (20 of 20).
+     - ``whitebox-fails``, the sign-off's mutants check

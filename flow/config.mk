@@ -56,6 +56,8 @@ export RING_BAND_HEIGHT = 30
 # General logic may fill half of the ring band between the ranks: the ring takes M4 and M6 there, and
 # leaves M1 to M3 to the logic below it.
 export RING_BAND_DENSITY ?= 50
+# General logic may fill a fifth of the pockets between the band and the microcode and directory columns.
+export MACRO_POCKET_DENSITY ?= 20
 
 # SCAN
 export SCAN_CHAINS_CORE = 14

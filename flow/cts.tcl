@@ -226,7 +226,10 @@ scan_reorder
 read_mode func 1
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+source $flow_dir/inbound.tcl
+hold_front_fixed
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+release_front
 detailed_placement
 check_placement -verbose
 global_connect

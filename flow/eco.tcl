@@ -29,16 +29,28 @@ proc net_terminals {} {
 
 set before [net_terminals]
 
+# INBOUND DATA FRONT
+# Hold buffers that earlier repairs left between the in_header pins and their AND gates go, and hold is
+# repaired again behind the gates.
+source $flow_dir/inbound.tcl
+global_route -start_incremental
+lassign [inbound_front] front_nets front_buffers
+if {[llength $front_buffers]} {
+  remove_buffers {*}[lmap inst $front_buffers { $inst getName }]
+}
+puts "ECO [llength $front_buffers] hold buffers removed from the inbound data front"
+puts "ECO [hold_front_fixed] front nets kept from hold repair"
+
 # REPAIR ON EXTRACTED PARASITICS
 # Slew and load first, then setup and hold in func, then hold again in shift, whose scan paths func
 # leaves untimed.
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 read_mode shift 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 read_mode func 1
+release_front
 
 # LEAKAGE RECOVERY
 # Cells with setup slack to spare go back to a higher Vt of the same footprint, which needs no new wires.

@@ -188,6 +188,22 @@ foreach {from to density} $gaps {
   create_blockage -region [list [expr {$margin + $from}] $margin [expr {$margin + $to}] $band] -max_density $density
 }
 
+# MACRO POCKETS
+# The west microcode bank's pins face the 7 um channel between the banks, and the east directory column's
+# the channel between the ways, so their wires leave the channels at the south end and turn under the
+# macros towards the core. General logic is held to a fifth of the pockets between the band and the
+# macros, which keeps their tracks for those wires. Filled with logic, the microcode pocket's east end
+# overflowed in global routing.
+set microcode_bottom [expr {$margin + $top - $bank_height - $::env(MACRO_HALO)}]
+set ways_bottom [expr {$margin + $top - 2 * $way_height - $::env(MACRO_HALO)}]
+set microcode_east [expr {$margin + 1.0 + 2 * $bank_width + 7.0 + $::env(MACRO_HALO)}]
+set ways_west [expr {$margin + $west_column - $::env(MACRO_HALO)}]
+foreach {x0 x1 y1} [list $margin $microcode_east $microcode_bottom $ways_west [expr {$margin + $core_width}] $ways_bottom] {
+  if {$y1 > $band} {
+    create_blockage -region [list $x0 $band $x1 $y1] -max_density $::env(MACRO_POCKET_DENSITY)
+  }
+}
+
 # The ranks are placed by bit, each flop level with its port pin, filling the rows of its region
 # from the side nearest the pins. Their wires then run straight along the band. The regions get
 # their members after global placement, which fails on a region with no movable cell.

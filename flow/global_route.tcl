@@ -20,7 +20,10 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_con
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+source $flow_dir/inbound.tcl
+hold_front_fixed
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+release_front
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt

@@ -24,3 +24,6 @@ main_grt_25,85fb39b,grt,n/a,n/a,n/a,n/a,77,n/a,n/a,n/a,n/a,global route with 25 
 main_grt,edc338d,grt,-7.6,n/a,n/a,-35.9,0,n/a,n/a,n/a,n/a,12 % held back; no overflow (30.6 % of tracks); setup and hold repaired on routed parasitics (3040 hold buffers) then lost again in legalisation and incremental routing
 main_route_12,edc338d,route,n/a,n/a,n/a,n/a,0,82445,n/a,n/a,n/a,detailed route after main_grt; first pass 39 min on 12 threads with 82445 violations (M2 46 % of them: eolKeepOut 20253 and shorts 10866); second pass at 30 % after 17 min with 72125; stopped
 main_route,229e0ad,route,n/a,n/a,n/a,n/a,0,42605,n/a,n/a,n/a,two detailed routing passes on 12 threads in 1 h 58 min (82445 then 42605 violations: M2 eolKeepOut 10509 and shorts 4948); filled at 7723b5d and streamed to GDS at b99085f (856519 vias in database and GDS; check_gds passes)
+judge_first_place,785550c,grt,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a,trial: global route of the first pass's placed database (before the tree) at the stock 25 % held back; 664245 um of wire and 29.9 % of tracks; no overflow after its extra iterations
+place_trial_v1,c828ae2,place,0.1,0.0,n/a,n/a,32,n/a,40942,n/a,n/a,trial on the frozen RTL with the band's M6 straps and bump feed points uncommitted: density 0.63 from the uniform 0.55 with one site of padding and routability-driven; band logic at 50 % everywhere; global route before the tree at 25 % left 32 overflowed edges at x 40 to 45 um next to the microcode banks' south-east corner and 903713 um of wire; IR estimate 0.93 % VDD and 1.07 % VSS
+place_trial_v2,c828ae2,place,n/a,n/a,n/a,n/a,22,n/a,n/a,n/a,n/a,trial: as place_trial_v1 with two sites of padding and no routability mode (density 0.70 from 0.62); 22 overflowed edges at the same place and 893192 um of wire
