@@ -193,3 +193,4 @@ clean-flow:
 -include checks/power.mk
 -include checks/reports.mk
 -include checks/gating.mk
+-include checks/analyses.mk
