@@ -12,7 +12,7 @@ ANALYSES_CORNER_TABLES = $(foreach corner,$(ANALYSES_CORNERS),$(foreach run,$(AN
 ANALYSES_MACRO_LIBS = $(abspath $(POWER_MACRO_LIBS))
 SRAM_IDLE_DUMPS = netlist=$(CHECKS_SIM)/sram/netlist rtl=$(CHECKS_SIM)/sram/rtl
 
-.PHONY: analyses analyses-power analyses-ir analyses-summary doc-ir-image
+.PHONY: analyses analyses-power analyses-ir analyses-summary analyses-fails doc-ir-image
 
 analyses: analyses-power analyses-ir analyses-summary
 
@@ -56,3 +56,30 @@ analyses-summary:
 	$(PYTHON) scripts/handoff_summary.py --layout $(LAYOUT_CHECKS_DIR)/check_layout.txt \
 	  --labels $(basename $(notdir $(LAYOUT_ARRIVALS))) --domains $(POWER_BUILD)/domains.tsv \
 	  --sram-runs $(SRAM_IDLE_DUMPS) --duty $(SRAM_DUTY) --out $(ANALYSES_DIR)/summary
+
+# FAILING INPUTS
+# Each script must stop on its case in tests/cases and report every line of the case's .expected: a duty
+# table without one macro, a voltage table with a short row, and a layout report without one clock line.
+ANALYSES_BAD_DIR = $(ANALYSES_DIR)/bad
+define analyses_expect_failure
+	@if $(1) > $(ANALYSES_BAD_DIR)/$(2).log 2>&1; then cat $(ANALYSES_BAD_DIR)/$(2).log; \
+	  echo "$(3) passed tests/cases/$(2)"; exit 1; fi
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(ANALYSES_BAD_DIR)/$(2).log \
+	    || { echo "not reported in $(ANALYSES_BAD_DIR)/$(2).log: $$expected"; tail -5 $(ANALYSES_BAD_DIR)/$(2).log; exit 1; }; \
+	done < tests/cases/$(2).expected
+	@echo "$(3) fails on tests/cases/$(2) as expected"
+endef
+
+analyses-fails:
+	@rm -rf $(ANALYSES_BAD_DIR) && mkdir -p $(ANALYSES_BAD_DIR)/signoff/ir
+	$(call analyses_expect_failure,$(PYTHON) scripts/power_corners.py --power $(POWER_BUILD) \
+	  --corners $(ANALYSES_DIR)/power --duty tests/cases/analyses_duty_short.tsv --out $(ANALYSES_BAD_DIR),analyses_duty_short,power_corners)
+	@ln -s $(abspath $(SIGNOFF_RUN))/report.json $(ANALYSES_BAD_DIR)/signoff/report.json
+	@for file in VDD.log VDD.voltage.csv VSS.log; do ln -s $(abspath $(SIGNOFF_RUN))/ir/$$file $(ANALYSES_BAD_DIR)/signoff/ir/; done
+	@cp tests/cases/analyses_ir_short_row.csv $(ANALYSES_BAD_DIR)/signoff/ir/VSS.voltage.csv
+	$(call analyses_expect_failure,$(PYTHON) scripts/ir_report.py --run $(ANALYSES_BAD_DIR)/signoff \
+	  --out $(ANALYSES_BAD_DIR),analyses_ir_short_row,ir_report)
+	$(call analyses_expect_failure,$(PYTHON) scripts/handoff_summary.py --layout tests/cases/analyses_layout_no_clock.txt \
+	  --labels $(basename $(notdir $(LAYOUT_ARRIVALS))) --domains $(POWER_BUILD)/domains.tsv \
+	  --sram-runs $(SRAM_IDLE_DUMPS) --duty $(SRAM_DUTY) --out $(ANALYSES_BAD_DIR),analyses_layout_no_clock,handoff_summary)
