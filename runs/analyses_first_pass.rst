@@ -19,7 +19,7 @@ Power
 SS is the power-ratio run itself (``power_report.tcl``). TT and FF read the same dumps and the same
 extraction with the typical and fast cell Liberty, since the kit has one set of extraction rules. The
 session for TT and FF, run once at SS on the idle dump, wrote the power run's instance table again byte for
-byte. The SRAMs are counted at the requirements' figures, weighted by the duty of each run. The full-load
+byte. The SRAMs are counted at the specification's figures, weighted by the duty of each run. The full-load
 duty comes from ``sram_duty.tsv``, and the power run's own workload dump gives the same enabled cycles for
 every macro, less the window's first cycle. Quarter load and idle are sampled from the power run's dumps in
 the same way. All figures are in mW.
@@ -99,7 +99,7 @@ Every figure in ``build/analyses/summary/summary.tsv`` names its file.
 Not covered
 -----------
 
-- The SRAM figures are the requirements' estimates, since the macros have no power model, so every total
+- The SRAM figures are the specification's estimates, since the macros have no power model, so every total
   and the IR drop rest on them.
 - Each power dump opens on its window's first clock edge, so the quarter and idle duties are sampled over
   one cycle fewer than the bench counts (5,999 and 7,999).

@@ -8,7 +8,7 @@ import sys
 
 from sram_activity import idle_check, read_taps
 
-PLANNED_INSTANCES = 50000  # the requirements' size of the block
+PLANNED_INSTANCES = 50000  # the specification's size of the block
 FILL_MASTERS = re.compile(r"^(FILLER|DECAP)")
 TAP_MASTERS = re.compile(r"^TAPCELL")
 

@@ -8,8 +8,8 @@ import struct
 import sys
 import zlib
 
-LOAD_SCALE = 1.25  # of full-load power, the requirements' IR condition
-LIMIT_PCT = 3.0  # of the supply, per rail
+LOAD_SCALE = 1.25  # of full-load power, the specification's IR condition
+LIMIT_PCT = 3.0  # of the supply per rail, the specification's limit
 WORST_POINTS = 5
 BIN_UM = 1.0
 PIXELS_PER_BIN = 4

@@ -145,7 +145,7 @@ def render(rows, notes):
                      f"{row['unclocked_mw']:7.3f} {row['leakage_mw']:8.3f} {row['sram_mw']:7.3f} "
                      f"{row['total_mw']:8.3f} {row['core_clk_pct_of_full']:6.1f}% {limit:>7}")
     lines += ["", "Leakage is that of every standard cell and is included in the core_clk, fabric and other columns.",
-              "SRAM power follows the enable duty of each run at the requirements' figures, which are the same "
+              "SRAM power follows the enable duty of each run at the specification's figures, which are the same "
               "at every corner.", ""] + notes
     return "\n".join(lines) + "\n"
 
