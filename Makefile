@@ -168,10 +168,10 @@ ci:
 # SIGN-OFF
 # The layout is rebuilt as far as its inputs changed, judged whole by signoff, and then held to the
 # targets that signoff does not measure. Every part runs, and the target fails if any failed.
-OWN_CHECKS = scan-sim reset-sim sram-idle power-config-check power-ratio check-layout
+OWN_CHECKS = scan-sim reset-sim sram-idle power-config-check power-ratio check-layout analyses
 # Each own check is also shown failing on its bad input in tests/cases.
 OWN_CHECK_FAILS = scan-sim-fails reset-sim-fails sram-idle-fails power-config-fails power-ratio-fails check-views-fails \
-  check-layout-fails
+  check-layout-fails analyses-fails
 
 signoff: final
 	@status=0; \
