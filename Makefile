@@ -171,7 +171,7 @@ ci:
 OWN_CHECKS = scan-sim reset-sim sram-idle power-config-check power-ratio check-layout analyses
 # Each own check is also shown failing on its bad input in tests/cases.
 OWN_CHECK_FAILS = scan-sim-fails reset-sim-fails sram-idle-fails power-config-fails power-ratio-fails check-views-fails \
-  check-layout-fails analyses-fails
+  check-layout-fails analyses-fails whitebox-fails
 
 signoff: final
 	@status=0; \
