@@ -56,8 +56,15 @@ export RING_BAND_HEIGHT = 30
 # General logic may fill half of the ring band between the ranks: the ring takes M4 and M6 there, and
 # leaves M1 to M3 to the logic below it.
 export RING_BAND_DENSITY ?= 50
+# West of rank A and east of rank B, far from the logic that it serves, general logic is held to a fifth.
+export RING_CORNER_DENSITY ?= 20
 # General logic may fill a fifth of the pockets between the band and the microcode and directory columns.
 export MACRO_POCKET_DENSITY ?= 20
+# Width (um) of the cell-free strip along the east microcode bank's pin edge.
+export MICROCODE_PIN_CHANNEL ?= 6
+
+# POWER GRID
+export PDN_M6_WIDTH ?= 0.16
 
 # SCAN
 export SCAN_CHAINS_CORE = 14

@@ -180,12 +180,17 @@ proc place_rank {members left bottom right top side} {
 # drives and crowded the corner of the microcode banks. The rest keeps room for the ring's repeaters
 # and the port buffers of out_* and the test ports. The rank regions stay out of the blockage, since
 # their fixed flops already take a third of them.
+# A density of 0 makes a full blockage.
+proc density_limit {density} {
+  return [expr {$density > 0 ? [list -max_density $density] : {}}]
+}
+
 set band [expr {$margin + $::env(RING_BAND_HEIGHT)}]
 set rank_x [list 40.0 [expr {$core_width - 60.0}]]
-set gaps [list 0.0 40.0 20 60.0 [expr {$core_width - 60.0}] $::env(RING_BAND_DENSITY) \
-  [expr {$core_width - 40.0}] $core_width 20]
+set gaps [list 0.0 40.0 $::env(RING_CORNER_DENSITY) 60.0 [expr {$core_width - 60.0}] $::env(RING_BAND_DENSITY) \
+  [expr {$core_width - 40.0}] $core_width $::env(RING_CORNER_DENSITY)]
 foreach {from to density} $gaps {
-  create_blockage -region [list [expr {$margin + $from}] $margin [expr {$margin + $to}] $band] -max_density $density
+  create_blockage -region [list [expr {$margin + $from}] $margin [expr {$margin + $to}] $band] {*}[density_limit $density]
 }
 
 # MACRO POCKETS
@@ -200,9 +205,24 @@ set microcode_east [expr {$margin + 1.0 + 2 * $bank_width + 7.0 + $::env(MACRO_H
 set ways_west [expr {$margin + $west_column - $::env(MACRO_HALO)}]
 foreach {x0 x1 y1} [list $margin $microcode_east $microcode_bottom $ways_west [expr {$margin + $core_width}] $ways_bottom] {
   if {$y1 > $band} {
-    create_blockage -region [list $x0 $band $x1 $y1] -max_density $::env(MACRO_POCKET_DENSITY)
+    create_blockage -region [list $x0 $band $x1 $y1] {*}[density_limit $::env(MACRO_POCKET_DENSITY)]
   }
 }
+
+# MICROCODE BANK CHANNEL
+# The channel between the banks carries the west bank's pins only. Left open, it drew the microcode
+# write-data flops, which feed both banks, and with them their wires over the east bank on M6.
+set channel_x0 [expr {$margin + 1.0 + $bank_width}]
+create_blockage -region [list $channel_x0 [expr {$margin + $top - $bank_height}] [expr {$channel_x0 + 7.0}] \
+  [expr {$margin + $top}]]
+
+# MICROCODE PIN CHANNEL
+# Both banks face east, so the east bank's edge takes the pins of both, about 540 wires in its 84 um. A
+# strip east of it stays free of cells, so that those wires fan out on M2 to M4 there; with the logic up to
+# the halo they crossed over the bank on M6 and overflowed it in global routing.
+set channel_west [expr {$margin + 1.0 + 2 * $bank_width + 7.0}]
+create_blockage -region [list $channel_west [expr {$margin + $top - $bank_height}] \
+  [expr {$channel_west + $::env(MICROCODE_PIN_CHANNEL)}] [expr {$margin + $top}]]
 
 # The ranks are placed by bit, each flop level with its port pin, filling the rows of its region
 # from the side nearest the pins. Their wires then run straight along the band. The regions get

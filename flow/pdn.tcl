@@ -11,7 +11,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 carries the ring's wires and every wire that crosses a macro, so its straps are the narrow 0.16 um of
+# the width table. At 0.288 um they took 12 % of M6, and global routing overflowed M6 over the east
+# microcode bank.
+set m6_width $::env(PDN_M6_WIDTH)
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
 # A 10 um pitch, offset to the bump array, puts two straps of each net under every 16 um bump.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 0.34
@@ -41,8 +45,8 @@ set m6_layer [[ord::get_db_tech] findLayer M6]
 set core [$block getCoreArea]
 set band_top [expr {[$core yMin] + round($::env(RING_BAND_HEIGHT) * $dbu)}]
 set m6_pitch [expr {round(5.4 * $dbu)}]
-set m6_first [expr {[$core yMin] + round((0.513 - 0.144) * $dbu)}]
-set m6_span [expr {round((2 * 0.288 + 0.096) * $dbu)}]
+set m6_first [expr {[$core yMin] + round((0.513 - $m6_width / 2) * $dbu)}]
+set m6_span [expr {round((2 * $m6_width + 0.096) * $dbu)}]
 set clearance [expr {round(0.3 * $dbu)}]
 set keep_outs {}
 set bottom [$core yMin]

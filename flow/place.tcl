@@ -11,10 +11,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 
 # DETAILED PLACEMENT
-# The detailed placer takes a partial blockage for a full one, so the ring band's blockages, which
-# kept general logic out of the band in global placement, go before legalisation.
+# The detailed placer takes a partial blockage for a full one, so the partial blockages of the band and
+# the pockets, which steered general logic in global placement, go before legalisation. The full ones of
+# the microcode channels stay.
 foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} { odb::dbBlockage_destroy $blockage }
 }
 detailed_placement
 optimize_mirroring

@@ -27,3 +27,6 @@ main_route,229e0ad,route,n/a,n/a,n/a,n/a,0,42605,n/a,n/a,n/a,two detailed routin
 judge_first_place,785550c,grt,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a,trial: global route of the first pass's placed database (before the tree) at the stock 25 % held back; 664245 um of wire and 29.9 % of tracks; no overflow after its extra iterations
 place_trial_v1,c828ae2,place,0.1,0.0,n/a,n/a,32,n/a,40942,n/a,n/a,trial on the frozen RTL with the band's M6 straps and bump feed points uncommitted: density 0.63 from the uniform 0.55 with one site of padding and routability-driven; band logic at 50 % everywhere; global route before the tree at 25 % left 32 overflowed edges at x 40 to 45 um next to the microcode banks' south-east corner and 903713 um of wire; IR estimate 0.93 % VDD and 1.07 % VSS
 place_trial_v2,c828ae2,place,n/a,n/a,n/a,n/a,22,n/a,n/a,n/a,n/a,trial: as place_trial_v1 with two sites of padding and no routability mode (density 0.70 from 0.62); 22 overflowed edges at the same place and 893192 um of wire
+closure_cts,d35ad7c,cts,0.1,0.0,n/a,n/a,n/a,n/a,47162,53.1,n/a,registered gate enables and inbound isolation; density 0.74 from the uniform 0.66 with two sites of padding; 2284 hold buffers at a 3 ps margin; mean register arrival 460.1 ps at SS; inbound macros clocked 39 ps early; 337 hold buffers in front of the inbound AND gates
+closure_grt,d35ad7c,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,global route at 25 % held back after closure_cts: still overflowed after 50 extra iterations and a second round with a clock net's rule dropped; stopped; a trial route of its placed database left 72 overflowed edges (53 on M6) over and beside the east microcode bank
+closure_cts_pockets,a9ef5c8,cts,0.0,0.0,n/a,n/a,n/a,n/a,46319,n/a,n/a,as closure_cts with the macro pockets at 20 % and hold buffers kept off the inbound data front; 1485 hold buffers; mean register arrival 462.3 ps; inbound macros 45 ps early; a trial route of its placed database left 71 overflowed edges (61 on M6) over the east microcode bank at x 27 to 43 um
