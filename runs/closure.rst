@@ -78,3 +78,45 @@ Band straps and five points                0.93 %    1.07 %
 =========================================  ========  ========
 
 The placed database has no clock tree or hold buffers yet, so the estimate leaves out their power.
+
+Placement and the macro channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each placement was judged by a trial global route of its placed database (before the tree) with the
+platform's 25 % of every layer held back, overflow allowed, 30 extra iterations, and the overflowed edges
+binned by 10 um. The first pass's placement routes there without overflow, but its tree and hold buffers
+then overflowed the same share, and its detailed routing failed in the dense centre.
+
+====================  ==============================================  ========  ==========  =========
+Run                   Placement                                       Density   Overflow    Wire (um)
+====================  ==============================================  ========  ==========  =========
+judge_first_place     first pass, fixed 0.62                          0.62      0           664,245
+place_trial_v1        uniform + 0.08, one site of padding,            0.63      32          903,713
+                      routability mode, band logic 50 % everywhere
+place_trial_v2        two sites of padding, no routability mode       0.70      22          893,192
+closure_cts           v2 with the band corners at 20 %, new RTL       0.74      72          not kept
+closure_cts_pockets   and the macro pockets at 20 %                   0.74      71          858,689
+M6 at 0.16 um         and the M6 straps at 0.16 um                    0.74      128         not kept
+pin strip             and a 6 um cell-free strip east of the          0.74      78          not kept
+                      microcode banks (full blockage lost in
+                      legalisation)
+closure_channels      full blockages on the channel between the       0.82      44          not kept
+                      banks and on the strip, kept through
+                      legalisation
+====================  ==============================================  ========  ==========  =========
+
+From the pocket run on, every overflowed edge lay over the east microcode bank (x 27 to 43 um), nearly all on
+M6 with a capacity of 6 and a demand of 7. The nets named in those edges were the microcode write data, which
+run to both banks, with their staging flops (``code_data``) and buffers placed in the 7 um channel between
+the banks, so that every bit crossed the east bank on M6, the only horizontal layer over it. Other nets
+there were repair buffers and flops pushed into the band corner west of rank A, wired to the far east. The
+channel between the banks is now a full blockage, as is a 6 um strip along the east bank's pin edge, and
+both stay in place through legalisation. Making the band corners and pockets full blockages as well left
+no room for legalisation (DPL-0036).
+
+With the channels closed, 44 edges remain (21 on M4, 16 on M6). The nets named are the microcode write data,
+128 bits that run from their staging flops east of the banks to both banks and so still cross the east bank
+at the height of its write-data pins (y 100 to 107 um), and rank A's scan links, whose buffers legalised into
+the band corner west of the rank. The first can only go with another arrangement of the banks (both facing a
+shared channel that holds the fetch multiplexer, or the west bank moved from behind the east one), which is
+the next floorplan change to judge.

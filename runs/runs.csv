@@ -30,3 +30,7 @@ place_trial_v2,c828ae2,place,n/a,n/a,n/a,n/a,22,n/a,n/a,n/a,n/a,trial: as place_
 closure_cts,d35ad7c,cts,0.1,0.0,n/a,n/a,n/a,n/a,47162,53.1,n/a,registered gate enables and inbound isolation; density 0.74 from the uniform 0.66 with two sites of padding; 2284 hold buffers at a 3 ps margin; mean register arrival 460.1 ps at SS; inbound macros clocked 39 ps early; 337 hold buffers in front of the inbound AND gates
 closure_grt,d35ad7c,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,global route at 25 % held back after closure_cts: still overflowed after 50 extra iterations and a second round with a clock net's rule dropped; stopped; a trial route of its placed database left 72 overflowed edges (53 on M6) over and beside the east microcode bank
 closure_cts_pockets,a9ef5c8,cts,0.0,0.0,n/a,n/a,n/a,n/a,46319,n/a,n/a,as closure_cts with the macro pockets at 20 % and hold buffers kept off the inbound data front; 1485 hold buffers; mean register arrival 462.3 ps; inbound macros 45 ps early; a trial route of its placed database left 71 overflowed edges (61 on M6) over the east microcode bank at x 27 to 43 um
+place_trial_m6,75d6674,place,n/a,n/a,n/a,n/a,128,n/a,n/a,n/a,n/a,trial: closure_cts_pockets with the M6 straps at 0.16 um; trial route before the tree left 128 overflowed edges (104 on M6) over the east microcode bank; placed IR estimate 1.04 % VDD and 1.22 % VSS
+place_trial_strip,75d6674,place,n/a,n/a,n/a,n/a,78,n/a,n/a,n/a,n/a,trial: place_trial_m6 with a 6 um cell-free strip east of the microcode banks (lost in legalisation); 78 overflowed edges (64 on M6); the nets named were the microcode write data with their staging flops in the channel between the banks
+place_trial_hard,75d6674,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: full blockages also on the band corners and macro pockets; density 0.87 from the uniform 0.79; legalisation failed (DPL-0036)
+closure_channels,75d6674,place,n/a,n/a,n/a,n/a,44,n/a,n/a,n/a,n/a,full blockages on the channel between the microcode banks and a 6 um strip east of them kept through legalisation; density 0.82 from the uniform 0.74; trial route before the tree left 44 overflowed edges (21 on M4 and 16 on M6): the microcode write data crossing the east bank at y 100 to 107 um and rank A's scan links with buffers west of the rank

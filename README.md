@@ -12,10 +12,12 @@ The picture is the routed block (`make doc-image`): microcode banks north-west, 
 directory ways north-east, egress queue south centre and the ring ranks in the south band.
 
 The design is **not signed off**. The first pass to GDS ran `signoff run signoff/ppe.toml` whole on a routed
-database whose detailed routing was stopped after two passes. The verdict was SIGNOFF FAIL: 22 checks passed,
-and routing, DRC, LVS, slack, electrical and IR drop failed. Each miss stands in `signoff/pending`. The RTL
-was frozen at commit `e3ff5bb`. Later RTL changes each need a reason from a report, a review or a failing
-test, and are compared with the RTL before them by `make lockstep`.
+database whose detailed routing was stopped after two passes: SIGNOFF FAIL, with routing, DRC, LVS, slack,
+slew and IR drop failing. The closure work since (run record *Closure at the frozen outline*) has changed the
+RTL's late gate enables and inbound data, the power grid in the ring band, the bump model, the placement
+density and the macro channels, and has not yet produced a routed database. The figures below are still the
+first pass's unless a row names a closure run. Each miss stands in `signoff/pending`. The RTL froze at
+commit `e3ff5bb`; the changes since each name their reason.
 
 ## Targets and results
 
@@ -33,15 +35,15 @@ and the requirements' per-macro figures, and are estimates.
 | Clocks at the port registers | within 5 % of the period or 30 ps of the mean | met; mean arrival 439 ps core and 232 ps fabric at SS, port skew 61 ps, clock-pin slew 48.5 ps | sign-off `clocks` |
 | Routing, DRC, LVS | clean | 40,317 router markers; DRC markers in 14 rules; 790 shorts | sign-off `routing`, `drc`, `lvs` |
 | Slew | Liberty's limits | 92 pins over at SS (worst 0.406 ns against 0.32) | sign-off `electrical` |
-| Static IR drop at full load | at most 2.4 % (3 % at 1.25 x) | 6.05 % VSS, 5.34 % VDD | sign-off `ir` |
+| Static IR drop at full load | at most 2.4 % (3 % at 1.25 x) | 6.05 % VSS, 5.34 % VDD; with the band's M6 straps and the bump feed points, an estimate on the placed database of 1.22 % VSS and 1.04 % VDD | sign-off `ir`; estimate in run record *Closure at the frozen outline* |
 | Full-load power | (none) | 18.07 mW, 6.36 mW of it SRAMs at the duty-weighted figures, 0.332 mW leakage | sign-off `power` |
 | Throughput at 6 contexts | one message per 8 cycles | 8.000 cycles per message | sign-off `bench`, `goals` |
 | Instances | about 50,000 | 50,980 placed cells, fill and taps aside | sign-off `placement` |
 | Utilization | 53 % after global placement | 52.9 % (57.1 % final) | `outline_6`, sign-off `placement` |
 | SLVT share | at most 25 % of instances | 3.3 % | `make check-layout` on the routed database |
 | Ring ranks | every ring flop within 30 ps of both ranks' mean | farthest 10.9 ps at SS | `make check-layout` |
-| Idle core-clock cell power | at most 15 % of full load | 17.6 % (1.030 of 5.838 mW at SS) | `make power-ratio` on the routed database |
-| Quarter-load core-clock cell power | at most 40 % of full load | 44.8 % (2.617 mW) | `make power-ratio` on the routed database |
+| Idle core-clock cell power | at most 15 % of full load | 17.6 % (1.030 of 5.838 mW at SS) on the first pass; 14.5 % (0.824 of 5.690 mW) on the closure tree-stage database with placement parasitics | `make power-ratio`; `closure_cts` |
+| Quarter-load core-clock cell power | at most 40 % of full load | 44.8 % (2.617 mW) on the first pass; 39.6 % (2.253 mW) on the closure tree-stage database | `make power-ratio`; `closure_cts` |
 | No SRAM enabled in an idle cycle | none | none in 8,000 idle cycles, RTL and final netlist | `make sram-idle` |
 | Scan shift and four-state reset | every chain shifts; no control output unknown | 16 of 16 chains; no unknown output | `make scan-sim`, `make reset-sim` on the final netlist |
 
@@ -52,40 +54,42 @@ Closed:
 - Murphi models of the protocol and the directory pipeline (`make model`, outside CI).
 - Python reference model with its tests (`tests/test_model.py`).
 - RTL of every unit at six contexts, frozen at commit `e3ff5bb`, with the gate enables registered since
-  (run record *Registered gate enables and quarter-load gating*). The testbench's twelve runs pass, and
-  with the white-box bench 30 of 30 mutants and 20 of 20 in control logic are caught (18 of 20 by the
-  testbench alone), with 100 % of lines and 98.9 % of branches covered.
+  (run record *Registered gate enables and quarter-load gating*) and the inbound queue's write data held at
+  zero while `in_valid` is low (reason: 0.353 of the idle 1.030 mW went into hold buffers toggled by idle
+  data). The testbench's twelve runs pass, and with the white-box bench 30 of 30 mutants and 20 of 20 in
+  control logic are caught (18 of 20 by the testbench alone), with 100 % of lines and 98.9 % of branches
+  covered. `make lockstep` matches the RTL of `c828ae2` at every port for 10.4 million cycles.
 - Constraints by mode, clock and interface. Scan insertion with 16 chains reordered by clock leaf after the
-  tree, both clock trees, global routing without overflow, a first detailed routing pass, fill and GDS.
+  tree, both clock trees, and, on the first pass, global routing at 12 % held back, two detailed routing
+  passes, fill and GDS.
+- The hand-off views with their own checks (`make views`, `make check-views`): netlist with and without
+  physical cells, LEF abstract with the bump footprints as supply pins, Liberty and SPEF at SS, TT and FF,
+  SDC by mode, scan description and bump and grid map. The hand-off analyses (`make analyses`): power at
+  three corners, the IR drop by rail and its map, and the summary figures.
 - The GDS (`make gds`), checked against the database's cells and every via. The views (`make views`) and
   the own checks are make targets, each check shown failing on its bad input.
 - In the whole sign-off run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
   crossings, placement, macros, grid, power, corners, parasitics, clocks, sdc, constrained, exceptions and
   goals pass.
-- The outline, 200.88 x 133.92 um at 52.9 % after global placement.
+- The outline, 200.88 x 133.92 um, held by the floorplan check; 53.1 % after global placement with the
+  closure's RTL.
 
 Open:
-- Detailed routing: two passes leave 40,317 router markers, mostly M2 end-of-line keep-outs and shorts beside
-  the pins, and with them the DRC markers, 790 shorts in LVS and the slew misses. Placement packs cells to a
-  density of 0.62 and the ring band carries 528 wires in 30 um, so global routing needs 88 % of every layer
-  and overflows the ring band at anything less. The next pass lowers the placement density and widens the
-  routing margin (run record *First pass to GDS at six contexts*).
-- Timing: setup -28.5 ps at SS and hold -13.4 ps at FF after routing. The ECO stage (`make eco`) waits for a
-  clean route.
-- Static IR drop: 6.05 % on VSS and 5.34 % on VDD at full load, worst in the ring band near the south edge,
-  against 2.4 %. The grid between the bumps must be strengthened.
-- The power ratios on the routed database: 17.6 % idle and 44.8 % at a quarter load, over their 15 % and
-  40 %. Of the idle 1.030 mW, 0.697 mW is logic (mostly hold buffers on the inbound data pins, which the bench
-  drives with random data while `in_valid` is low), 0.362 mW leakage and 0.270 mW the ungated part of the tree.
-- The failing-input targets of the own checks (`make signoff` runs them) were not rerun on the final
-  database in this pass.
-- The core tree's mean insertion is 439 ps at SS, above the 300 to 350 ps of the port budgets, which costs
-  each port path about 6 ps more of derate. The clocks check passes.
-- The unit gates of the sequencer and register file, the register file's header gates and the dispatch
-  table's entry gates took enables that settled late in the cycle (-114 to -194 ps before repair after the
-  tree). They now take them straight from flops, and the sequencer's flops stand behind four gates that
-  halve their clocked share at a quarter load. The layout has not been rebuilt with this RTL, so the slack
-  of the new enables and the power ratios on a routed database are still to be measured.
+- Global routing at the platform's 25 % held back per layer: every placement of the closure so far leaves
+  some 70 to 130 overflowed edges in a trial route before the tree, nearly all on M6 over the east microcode
+  bank, and the full global routing stage did not converge within its iterations. The latest floorplan keeps
+  cells out of the channel between the banks and along the east bank's pin edge. Detailed routing, the ECO,
+  DRC, LVS, slew and the sign-off figures wait for a converged global route.
+- Timing on a routed database: the first pass missed setup by 28.5 ps at SS and hold by 13.4 ps at FF. The
+  closure's tree stage meets setup with ideal routing and repairs hold 3 ps past zero (1,485 hold buffers, from
+  3,579); the ECO stage (`make eco`) repairs on extracted parasitics, with leakage recovery.
+- Static IR drop: the sign-off figure on a database with the new grid is still to come.
+- The power ratios on a routed database. On the tree-stage database they pass narrowly (14.5 % and 39.6 %),
+  with 0.374 mW of leakage in the idle 0.824 mW.
+- The core tree's mean insertion is 460 ps at SS in the closure's tree stage, above the 300 to 350 ps of the
+  port budgets. The clocks check passed on the first pass at 439 ps.
+- The Liberty views give `in_ready`'s clock-to-output up to 14.1 ps early against the block's own timing
+  (`signoff/pending`, row `views`).
 - A release counts the testbench alone, which leaves two control mutants that no port shows: an SRAM enable
   of an unaddressed way during a raw access, and reset reaching the register file's unit gate. The
   white-box bench catches both.
@@ -122,6 +126,12 @@ checks, each of which is also shown failing on its bad input in `tests/cases/`:
 | `power-config-check` | the bump feed points and SRAM figures in `[power]` match the floorplan and the duties |
 | `power-ratio` | idle and quarter-load core-clock cell power against full load at SS |
 | `check-layout` | SLVT share, utilization, clock insertion and skew per clock, mode and corner, ring rank balance |
+| `check-views` | the LEF's outline and pins against the GDS and the database, the Liberty arcs against the block's own timing, the netlist's cells, the scan description against the netlist |
+| `analyses` | power at SS, TT and FF for full load, idle and a quarter load; IR drop per rail and at 1.25 times; the summary figures |
+
+`make whitebox-fails` also runs, and `make hold-report` and `make power-breakdown` give the hold buffers by
+endpoint class and the core-clock power by class, unit and gate group (run record *Hold buffers and
+core-clock power by class on the routed first pass*).
 
 `make lockstep` compares every output port of the RTL with the RTL of `c828ae2` under random stimulus
 (`make lockstep-fails` shows it failing on a broken copy), and `make gate-duty` gives each clock gate's
