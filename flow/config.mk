@@ -62,6 +62,8 @@ export RING_CORNER_DENSITY ?= 20
 export MACRO_POCKET_DENSITY ?= 20
 # Width (um) of the cell-free strip along the east microcode bank's pin edge.
 export MICROCODE_PIN_CHANNEL ?= 6
+# Distance (um) from the microcode banks' north edge to the core's.
+export MICROCODE_NORTH_GAP ?= 2
 
 # POWER GRID
 export PDN_M6_WIDTH ?= 0.16

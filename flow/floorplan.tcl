@@ -89,8 +89,9 @@ set egress [macros_in fakeregfile_128x64 ppe_egress 2]
 set bank_width [macro_width [lindex $microcode 0]]
 set bank_height [macro_height [lindex $microcode 0]]
 set top [expr {$core_height - 2.0}]
+set microcode_top [expr {$core_height - $::env(MICROCODE_NORTH_GAP)}]
 foreach inst $microcode x [list 1.0 [expr {1.0 + $bank_width + 7.0}]] {
-  place_at $inst $x [expr {$top - $bank_height}] MY
+  place_at $inst $x [expr {$microcode_top - $bank_height}] MY
 }
 
 # Directory ways north-east in two columns of two, pins west, 6 um channel; way 0 and 2 north.
@@ -199,7 +200,7 @@ foreach {from to density} $gaps {
 # macros towards the core. General logic is held to a fifth of the pockets between the band and the
 # macros, which keeps their tracks for those wires. Filled with logic, the microcode pocket's east end
 # overflowed in global routing.
-set microcode_bottom [expr {$margin + $top - $bank_height - $::env(MACRO_HALO)}]
+set microcode_bottom [expr {$margin + $microcode_top - $bank_height - $::env(MACRO_HALO)}]
 set ways_bottom [expr {$margin + $top - 2 * $way_height - $::env(MACRO_HALO)}]
 set microcode_east [expr {$margin + 1.0 + 2 * $bank_width + 7.0 + $::env(MACRO_HALO)}]
 set ways_west [expr {$margin + $west_column - $::env(MACRO_HALO)}]
@@ -213,16 +214,25 @@ foreach {x0 x1 y1} [list $margin $microcode_east $microcode_bottom $ways_west [e
 # The channel between the banks carries the west bank's pins only. Left open, it drew the microcode
 # write-data flops, which feed both banks, and with them their wires over the east bank on M6.
 set channel_x0 [expr {$margin + 1.0 + $bank_width}]
-create_blockage -region [list $channel_x0 [expr {$margin + $top - $bank_height}] [expr {$channel_x0 + 7.0}] \
-  [expr {$margin + $top}]]
+create_blockage -region [list $channel_x0 [expr {$margin + $microcode_top - $bank_height}] [expr {$channel_x0 + 7.0}] \
+  [expr {$margin + $microcode_top}]]
 
 # MICROCODE PIN CHANNEL
 # Both banks face east, so the east bank's edge takes the pins of both, about 540 wires in its 84 um. A
 # strip east of it stays free of cells, so that those wires fan out on M2 to M4 there; with the logic up to
 # the halo they crossed over the bank on M6 and overflowed it in global routing.
 set channel_west [expr {$margin + 1.0 + 2 * $bank_width + 7.0}]
-create_blockage -region [list $channel_west [expr {$margin + $top - $bank_height}] \
-  [expr {$channel_west + $::env(MICROCODE_PIN_CHANNEL)}] [expr {$margin + $top}]]
+create_blockage -region [list $channel_west [expr {$margin + $microcode_top - $bank_height}] \
+  [expr {$channel_west + $::env(MICROCODE_PIN_CHANNEL)}] [expr {$margin + $microcode_top}]]
+
+# MICROCODE NORTH CORRIDOR
+# The write data run to both banks and so cross the east bank, where only M6 runs east and west. A
+# corridor between the banks and the north edge, free of cells, gives them M2, M4 and M6 over the banks'
+# write-data pins.
+if {$::env(MICROCODE_NORTH_GAP) > 2.0} {
+  create_blockage -region [list $margin [expr {$margin + $microcode_top + $::env(MACRO_HALO)}] \
+    [expr {$channel_west + $::env(MICROCODE_PIN_CHANNEL)}] [expr {$margin + $core_height}]]
+}
 
 # The ranks are placed by bit, each flop level with its port pin, filling the rows of its region
 # from the side nearest the pins. Their wires then run straight along the band. The regions get
