@@ -120,3 +120,65 @@ at the height of its write-data pins (y 100 to 107 um), and rank A's scan links,
 the band corner west of the rank. The first can only go with another arrangement of the banks (both facing a
 shared channel that holds the fetch multiplexer, or the west bank moved from behind the east one), which is
 the next floorplan change to judge.
+
+Hold buffers and the power ratios
+---------------------------------
+
+The breakdown of the first pass (run record *Hold buffers and core-clock power by class on the routed first
+pass*) put 999 hold buffers on the inbound queue's write data, toggled by the bench's random ``in_header`` in
+every idle cycle (0.353 of the idle 1.030 mW), and 2,354 buffers on endpoints that met hold without them
+at both corners, serving only the flow's 10 ps margin. Three changes followed:
+
+- The queue's write data are ``in_header`` ANDed with ``in_valid`` (an RTL change with that report as its
+  reason; bench, coverage and mutants pass, and ``make lockstep`` matches the frozen RTL at every port for
+  10.4 million cycles).
+- The inbound macros are clocked ahead of the mean register arrival (``SRAM_CLOCK_LEAD_INBOUND`` 50 ps; the
+  tree stage reached 39 to 45 ps), within the port registers' window of 5 % of the period.
+- Hold is repaired 3 ps past zero before routing, and the ECO repairs on extracted parasitics.
+
+The tree stage then left 337 hold buffers between the ``in_header`` pins and their AND gates, where idle data
+still toggle them. The flow now keeps those nets (``flow/inbound.tcl``) out of hold repair, so the buffers go
+behind the gates.
+
+With the registered gate enables and the sequencer's new gates (run record *Registered gate enables and
+quarter-load gating*), ``make power-ratio`` on the tree-stage database of run ``closure_cts``, with placement
+parasitics, gives:
+
+=========================  ===========  ===========  ===========
+Core-clock power at SS     Idle         Quarter      Full load
+=========================  ===========  ===========  ===========
+First pass, routed         1.030 mW     2.617 mW     5.838 mW
+                           17.6 %       44.8 %
+closure_cts, tree stage    0.824 mW     2.253 mW     5.690 mW
+                           14.5 %       39.6 %
+=========================  ===========  ===========  ===========
+
+Of the idle 0.824 mW, 0.374 mW is leakage, 0.286 mW the tree above the gates, 0.088 mW the hold buffers in
+front of the AND gates (since kept out) and 0.044 mW the registers on ungated clocks. Both ratios pass on this
+database, by little, and have still to be measured on a routed one.
+
+=========================  =========  ===============  ===========================
+Tree stage                 Hold       Mean arrival,    Inbound macros from the
+                           buffers    SS               mean
+=========================  =========  ===============  ===========================
+First pass (main_cts_2)    3,579      469 ps           +5 ps
+closure_cts                2,284      460.1 ps         -39 ps
+closure_cts_pockets        1,485      462.3 ps         -45 ps
+=========================  =========  ===============  ===========================
+
+Global and detailed routing
+---------------------------
+
+Global routing now holds back the platform's 25 % of every layer, and the router runs without a pass cap.
+No closure placement has yet routed globally at that share without overflow (section *Placement and the
+macro channels*), so no detailed routing, ECO, fill or sign-off run has been made on the closure's RTL.
+
+Still open
+----------
+
+- A converged global route at 25 % held back, then detailed routing to zero markers, the ECO, DRC, LVS and
+  the whole sign-off run.
+- The static IR drop on a routed database with the new grid (the placed estimate is 1.04 % VDD and 1.22 %
+  VSS with the 0.16 um M6 straps).
+- The power ratios on a routed database.
+- The tree's mean insertion of about 460 ps at SS, above the 300 to 350 ps of the plan.
