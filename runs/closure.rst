@@ -103,6 +103,8 @@ pin strip             and a 6 um cell-free strip east of the          0.74      
 closure_channels      full blockages on the channel between the       0.82      44          not kept
                       banks and on the strip, kept through
                       legalisation
+place_trial_corridor  and the banks 6 um below the north edge,        0.82      25          not kept
+                      with a cell-free corridor above them
 ====================  ==============================================  ========  ==========  =========
 
 From the pocket run on, every overflowed edge lay over the east microcode bank (x 27 to 43 um), nearly all on
@@ -117,9 +119,8 @@ no room for legalisation (DPL-0036).
 With the channels closed, 44 edges remain (21 on M4, 16 on M6). The nets named are the microcode write data,
 128 bits that run from their staging flops east of the banks to both banks and so still cross the east bank
 at the height of its write-data pins (y 100 to 107 um), and rank A's scan links, whose buffers legalised into
-the band corner west of the rank. The first can only go with another arrangement of the banks (both facing a
-shared channel that holds the fetch multiplexer, or the west bank moved from behind the east one), which is
-the next floorplan change to judge.
+the band corner west of the rank. A cell-free corridor north of the banks gives the write data M2, M4 and M6 there; with the banks 6 um
+below the core's north edge, 25 edges remain, 22 of them on M6 over the east bank.
 
 Hold buffers and the power ratios
 ---------------------------------

@@ -34,3 +34,4 @@ place_trial_m6,75d6674,place,n/a,n/a,n/a,n/a,128,n/a,n/a,n/a,n/a,trial: closure_
 place_trial_strip,75d6674,place,n/a,n/a,n/a,n/a,78,n/a,n/a,n/a,n/a,trial: place_trial_m6 with a 6 um cell-free strip east of the microcode banks (lost in legalisation); 78 overflowed edges (64 on M6); the nets named were the microcode write data with their staging flops in the channel between the banks
 place_trial_hard,75d6674,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: full blockages also on the band corners and macro pockets; density 0.87 from the uniform 0.79; legalisation failed (DPL-0036)
 closure_channels,75d6674,place,n/a,n/a,n/a,n/a,44,n/a,n/a,n/a,n/a,full blockages on the channel between the microcode banks and a 6 um strip east of them kept through legalisation; density 0.82 from the uniform 0.74; trial route before the tree left 44 overflowed edges (21 on M4 and 16 on M6): the microcode write data crossing the east bank at y 100 to 107 um and rank A's scan links with buffers west of the rank
+place_trial_corridor,b6d4168,place,n/a,n/a,n/a,n/a,25,n/a,n/a,n/a,n/a,trial: closure_channels with the microcode banks 6 um below the core's north edge and a cell-free corridor above them; trial route before the tree left 25 overflowed edges (22 on M6), over the east bank at its write-data pins and at its south-east corner
