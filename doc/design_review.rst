@@ -209,9 +209,12 @@ sign-off command, the project's own scripts and the Murphi models.
      - high
      - Global placement aims at the uniform density of the area open to logic plus 0.08, with two sites of
        padding on each cell. Logic may take half of the band between the ranks and a fifth west and east of
-       them, where a trial at half everywhere crowded the microcode banks' south-east corner.
-     - router markers by 20 um square (run record *Closure at the frozen outline*), global route at the
-       stock 25 % held back
+       them, where a trial at half everywhere crowded the microcode banks' south-east corner. The channel
+       between the microcode banks, a 6 um strip along their pin edge and a corridor above them, with the
+       banks 10 um below the north edge, stay free of cells, because the banks' write data cross the east
+       bank on M6 and overflowed it.
+     - router markers by 20 um square (run record *Closure at the frozen outline*), trial global routes at
+       the stock 25 % held back (71, 44, 25 and 12 overflowed edges as the channels were cleared)
    * - C2
      - The M2 to M5 via stacks of the grid's M5 straps take M3 and M4 tracks every 5.4 um of every row.
      - low

@@ -62,8 +62,9 @@ export RING_CORNER_DENSITY ?= 20
 export MACRO_POCKET_DENSITY ?= 20
 # Width (um) of the cell-free strip along the east microcode bank's pin edge.
 export MICROCODE_PIN_CHANNEL ?= 6
-# Distance (um) from the microcode banks' north edge to the core's.
-export MICROCODE_NORTH_GAP ?= 2
+# Distance (um) from the microcode banks' north edge to the core's, kept free of cells. Trial routes before
+# the tree left 44 overflowed edges at 2 um, 25 at 6 um and 12 at 10 um.
+export MICROCODE_NORTH_GAP ?= 10
 
 # POWER GRID
 export PDN_M6_WIDTH ?= 0.16

@@ -105,6 +105,7 @@ closure_channels      full blockages on the channel between the       0.82      
                       legalisation
 place_trial_corridor  and the banks 6 um below the north edge,        0.82      25          not kept
                       with a cell-free corridor above them
+closure_corridor      and 10 um below it                              0.82      12          not kept
 ====================  ==============================================  ========  ==========  =========
 
 From the pocket run on, every overflowed edge lay over the east microcode bank (x 27 to 43 um), nearly all on
@@ -120,7 +121,8 @@ With the channels closed, 44 edges remain (21 on M4, 16 on M6). The nets named a
 128 bits that run from their staging flops east of the banks to both banks and so still cross the east bank
 at the height of its write-data pins (y 100 to 107 um), and rank A's scan links, whose buffers legalised into
 the band corner west of the rank. A cell-free corridor north of the banks gives the write data M2, M4 and M6 there; with the banks 6 um
-below the core's north edge, 25 edges remain, 22 of them on M6 over the east bank.
+below the core's north edge, 25 edges remain, 22 of them on M6 over the east bank, and with them 10 um
+below it, 12. The flow now places them 10 um down.
 
 Hold buffers and the power ratios
 ---------------------------------
