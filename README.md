@@ -75,11 +75,12 @@ Closed:
   closure's RTL.
 
 Open:
-- Global routing at the platform's 25 % held back per layer: every placement of the closure so far leaves
-  some 70 to 130 overflowed edges in a trial route before the tree, nearly all on M6 over the east microcode
-  bank, and the full global routing stage did not converge within its iterations. The latest floorplan keeps
-  cells out of the channel between the banks and along the east bank's pin edge. Detailed routing, the ECO,
-  DRC, LVS, slew and the sign-off figures wait for a converged global route.
+- Global routing at the platform's 25 % held back per layer. The microcode banks' write data cross the east
+  bank on M6 and overflowed it. Closing the channel between the banks and the strip along their pin edge to
+  cells, and a corridor above the banks, took a trial route before the tree from 71 overflowed edges to 12
+  (runs `closure_cts_pockets` to `closure_corridor`), but no full global routing stage after the tree has
+  converged yet (runs `closure_grt`, `closure_channels_grt`). Detailed routing, the ECO, DRC, LVS, slew and
+  the sign-off figures wait for it.
 - Timing on a routed database: the first pass missed setup by 28.5 ps at SS and hold by 13.4 ps at FF. The
   closure's tree stage meets setup with ideal routing and repairs hold 3 ps past zero (1,485 hold buffers, from
   3,579); the ECO stage (`make eco`) repairs on extracted parasitics, with leakage recovery.
