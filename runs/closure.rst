@@ -185,3 +185,6 @@ Still open
   VSS with the 0.16 um M6 straps).
 - The power ratios on a routed database.
 - The tree's mean insertion of about 460 ps at SS, above the 300 to 350 ps of the plan.
+- The microcode banks now hang behind the sequencer's fetch gate, whose subtree arrives late: the tree stage
+  of ``closure_corridor`` clocks them 49 ps after the mean register arrival, against the 20 ps lead the flow
+  aims for, and with it the hold buffers rose to 2,193 from the pocket run's 1,485.

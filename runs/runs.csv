@@ -36,4 +36,4 @@ place_trial_hard,75d6674,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: full b
 closure_channels,75d6674,place,n/a,n/a,n/a,n/a,44,n/a,n/a,n/a,n/a,full blockages on the channel between the microcode banks and a 6 um strip east of them kept through legalisation; density 0.82 from the uniform 0.74; trial route before the tree left 44 overflowed edges (21 on M4 and 16 on M6): the microcode write data crossing the east bank at y 100 to 107 um and rank A's scan links with buffers west of the rank
 place_trial_corridor,b6d4168,place,n/a,n/a,n/a,n/a,25,n/a,n/a,n/a,n/a,trial: closure_channels with the microcode banks 6 um below the core's north edge and a cell-free corridor above them; trial route before the tree left 25 overflowed edges (22 on M6), over the east bank at its write-data pins and at its south-east corner
 closure_channels_grt,75d6674,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,global route stage at 25 % held back on closure_channels after its tree: 50 extra iterations without removing the overflow and a second round with a clock net's rule dropped; stopped
-closure_corridor,b6d4168,place,n/a,n/a,n/a,n/a,12,n/a,n/a,53.0,n/a,as place_trial_corridor with the banks 10 um below the north edge (MICROCODE_NORTH_GAP 10); trial route before the tree left 12 overflowed edges (9 on M6); its tree and global route stages were still running at the end of the session
+closure_corridor,b6d4168,place,n/a,n/a,n/a,n/a,12,n/a,n/a,53.0,n/a,as place_trial_corridor with the banks 10 um below the north edge (MICROCODE_NORTH_GAP 10); trial route before the tree left 12 overflowed edges (9 on M6); tree stage: setup met, 2193 hold buffers, 46888 instances, mean register arrival 461.4 ps, inbound macros 38 ps early and microcode banks 49 ps late behind the new fetch gate
