@@ -174,7 +174,12 @@ Global and detailed routing
 
 Global routing now holds back the platform's 25 % of every layer, and the router runs without a pass cap.
 No closure placement has yet routed globally at that share without overflow (section *Placement and the
-macro channels*), so no detailed routing, ECO, fill or sign-off run has been made on the closure's RTL.
+macro channels*), so no detailed routing, ECO, fill or sign-off run has been made on the closure's RTL. The
+full stage after the tree overflowed where the trial routes before it nearly did not: on ``closure_corridor``
+(12 edges before the tree) it ran 50 extra iterations without removing the overflow and started a second
+round with a clock net's non-default rule dropped. The tree's nets and 2,193 hold buffers add the demand that
+the trial routes leave out, and the next step is to read that stage's own congestion report, which the flow
+writes only when the stage ends.
 
 Still open
 ----------

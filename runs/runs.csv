@@ -37,3 +37,4 @@ closure_channels,75d6674,place,n/a,n/a,n/a,n/a,44,n/a,n/a,n/a,n/a,full blockages
 place_trial_corridor,b6d4168,place,n/a,n/a,n/a,n/a,25,n/a,n/a,n/a,n/a,trial: closure_channels with the microcode banks 6 um below the core's north edge and a cell-free corridor above them; trial route before the tree left 25 overflowed edges (22 on M6), over the east bank at its write-data pins and at its south-east corner
 closure_channels_grt,75d6674,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,global route stage at 25 % held back on closure_channels after its tree: 50 extra iterations without removing the overflow and a second round with a clock net's rule dropped; stopped
 closure_corridor,b6d4168,place,n/a,n/a,n/a,n/a,12,n/a,n/a,53.0,n/a,as place_trial_corridor with the banks 10 um below the north edge (MICROCODE_NORTH_GAP 10); trial route before the tree left 12 overflowed edges (9 on M6); tree stage: setup met, 2193 hold buffers, 46888 instances, mean register arrival 461.4 ps, inbound macros 38 ps early and microcode banks 49 ps late behind the new fetch gate
+closure_corridor_grt,b6d4168,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,global route stage at 25 % held back after closure_corridor's tree: 50 extra iterations without removing the overflow and a second round with a clock net's rule dropped; still running at the end of the session
