@@ -104,7 +104,7 @@ Debian's `rumur`. Only `signoff` can sign the design off: only its SIGNOFF PASS 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
 mutants and coverage checks, the model's tests, the flow through global placement with its checks,
 `signoff run --early` on the placed database, and the floorplan and scan check with its failing case. A clean
-clone with an empty `HOME` ran `.ci/run` in 427 s on 15 cores shared with flow runs (commit `4f784f9`).
+clone with an empty `HOME` ran `.ci/run` in 517 s on 15 cores shared with flow runs (commit `0f8e552`).
 
 The white-box bench (`tb/ppe_whitebox_tb.sv`) runs the testbench with monitors bound to the directory
 macros and to every clock gate cell, so they are found in the RTL and in the flattened netlist of the
