@@ -20,7 +20,7 @@ PLACE_SETTINGS = CORNERS PLACE_DENSITY_MARGIN GPL_PADDING DPL_PADDING TIMING_DRI
 ROUTE_SETTINGS = MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS
 CTS_SETTINGS = CLOCK_WIRE_LAYER CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TRUNK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_INBOUND SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY HOLD_MARGIN
 
-.PHONY: all synth floorplan gplace place cts grt route eco final signoff report-final report report-cts image doc-image ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci clean-flow
+.PHONY: all synth floorplan gplace place cts grt route eco final signoff report-final report report-cts image doc-image doc-image-stage ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci clean-flow
 all: place
 
 $(LOGS):
@@ -117,6 +117,15 @@ image: final
 doc-image: image
 	mkdir -p doc/images
 	convert $(FLOW_BUILD)/final/ppe.png -resize 800x -strip -colors 64 doc/images/ppe_routed.png
+
+# While no routed database exists, the documents show the newest stage's database, by default the clock tree's.
+DOC_IMAGE_STAGE ?= 4_cts
+doc-image-stage:
+	test -f $(FLOW_BUILD)/$(DOC_IMAGE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FLOW_BUILD)/$(DOC_IMAGE_STAGE).odb IMAGE_PNG=$(FLOW_BUILD)/$(DOC_IMAGE_STAGE).png \
+	  $(OPENROAD) flow/image.tcl > $(LOGS)/$(DOC_IMAGE_STAGE)_image.log 2>&1 || { tail -20 $(LOGS)/$(DOC_IMAGE_STAGE)_image.log; exit 1; }
+	mkdir -p doc/images
+	convert $(FLOW_BUILD)/$(DOC_IMAGE_STAGE).png -resize 800x -strip -colors 64 doc/images/ppe_$(DOC_IMAGE_STAGE).png
 
 # CI
 # The flow runs through global placement, is checked in both modes, and is then judged early.

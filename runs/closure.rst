@@ -193,3 +193,82 @@ Still open
 - The microcode banks now hang behind the sequencer's fetch gate, whose subtree arrives late: the tree stage
   of ``closure_corridor`` clocks them 49 ps after the mean register arrival, against the 20 ps lead the flow
   aims for, and with it the hold buffers rose to 2,193 from the pocket run's 1,485.
+
+Report excerpts
+---------------
+
+Trial global route of ``closure_corridor``'s placed database at 25 % held back (OpenROAD's final
+congestion report):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   ---------------------------------------------------------------------------------------
+   M1                   0             0            0.00%             0 /  0 /  0
+   M2              518295        258843           49.94%             1 /  0 /  1
+   M3              691818        373715           54.02%             0 /  0 /  0
+   M4              536563        260497           48.55%             1 /  0 /  2
+   M5              584107        242402           41.50%             0 /  0 /  0
+   M6              466107        172341           36.97%             1 /  0 /  9
+   M7              441689         69906           15.83%             0 /  0 /  0
+   ---------------------------------------------------------------------------------------
+   Total          3238579       1377704           42.54%             3 /  0 / 12
+   
+
+The same on the first pass's placed database (``judge_first_place``):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   ---------------------------------------------------------------------------------------
+   M1                   0             0            0.00%             0 /  0 /  0
+   M2              518959        226228           43.59%             0 /  0 /  0
+   M3              691855        251355           36.33%             0 /  0 /  0
+   M4              536621        234889           43.77%             0 /  0 /  0
+   M5              584266         95020           16.26%             0 /  0 /  0
+   M6              452391        150660           33.30%             0 /  0 /  0
+   M7              441689          7321            1.66%             0 /  0 /  0
+   ---------------------------------------------------------------------------------------
+   Total          3225781        965473           29.93%             0 /  0 /  0
+   
+
+The global route stage after ``closure_corridor``'s tree, at the end of the session (log
+``5_1_grt.log``): after ``[INFO GRT-0102] Start extra iteration 50/50`` the router went on with
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: execute.sequencer.stage1_clk
+   [INFO GRT-0102] Start extra iteration 22/50
+
+Hold repair at the tree stage (``4_cts.log`` of ``closure_cts``, ``closure_cts_pockets`` and
+``closure_corridor``):
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 2284 hold buffers.
+   [INFO RSZ-0032] Inserted 1485 hold buffers.
+   [INFO RSZ-0032] Inserted 2193 hold buffers.
+
+``make power-ratio FINAL_ODB=build/flow/4_cts.odb POWER_PARASITICS=placement`` on ``closure_cts``:
+
+.. code-block:: text
+
+   run                 window ns   clock   gates    regs   logic    leak    core  fabric   none  pins %  core %
+   workload     3229.4-  18229.4   1.994   0.078   1.255   2.364   0.323   5.690   5.502  0.000   100.0   100.0
+   quarter      1979.4-   9479.4   0.826   0.025   0.408   0.994   0.335   2.253   5.497  0.000   100.0   100.0
+   idle          974.4-  10974.4   0.315   0.002   0.071   0.436   0.374   0.824   5.499  0.000   100.0   100.0
+   
+   power ratio PASS
+
+Static IR estimate (OpenROAD's solver, ``Percentage drop``), VDD then VSS, on the first pass's placed
+database with its grid and on ``place_trial_m6`` with the band's M6 straps at 0.16 um:
+
+.. code-block:: text
+
+   oldp_VDD: Percentage drop  : 4.28 %
+   oldp_VSS: Percentage drop  : 4.81 %
+   v6p_VDD: Percentage drop  : 1.04 %
+   v6p_VSS: Percentage drop  : 1.22 %
+
+The estimate is a trial script of this record, not a committed check: the sign-off's ``ir`` check is the
+judge once a routed database exists.

@@ -6,10 +6,13 @@ hardware contexts against a 1,024-entry sparse directory with SEC-DED, and sends
 handlers build out of its south edge. A 528-bit segment of the data mover's ring crosses the block from west
 to east on its own 1 GHz clock. The block is flat, in ASAP7, at 800 MHz, with ten SRAM macros.
 
-![Routed block](doc/images/ppe_routed.png)
+![Block after the clock tree](doc/images/ppe_4_cts.png)
 
-The picture is the routed block (`make doc-image`): microcode banks north-west, inbound queue north centre,
-directory ways north-east, egress queue south centre and the ring ranks in the south band.
+The picture is the newest database, the clock-tree stage of run `closure_corridor` (commit `b6d4168` with
+`MICROCODE_NORTH_GAP` 10, now the default), made by `make doc-image-stage`: microcode banks north-west,
+10 um below the north edge with the cell-free corridor, channel and pin strip beside them, inbound queue
+north centre, directory ways north-east, egress queue south centre and the ring ranks in the south band.
+No closure database is routed yet.
 
 The design is **not signed off**. The first pass to GDS ran `signoff run signoff/ppe.toml` whole on a routed
 database whose detailed routing was stopped after two passes: SIGNOFF FAIL, with routing, DRC, LVS, slack,
@@ -35,15 +38,15 @@ and the requirements' per-macro figures, and are estimates.
 | Clocks at the port registers | within 5 % of the period or 30 ps of the mean | met; mean arrival 439 ps core and 232 ps fabric at SS, port skew 61 ps, clock-pin slew 48.5 ps | sign-off `clocks` |
 | Routing, DRC, LVS | clean | 40,317 router markers; DRC markers in 14 rules; 790 shorts | sign-off `routing`, `drc`, `lvs` |
 | Slew | Liberty's limits | 92 pins over at SS (worst 0.406 ns against 0.32) | sign-off `electrical` |
-| Static IR drop at full load | at most 2.4 % (3 % at 1.25 x) | 6.05 % VSS, 5.34 % VDD; with the band's M6 straps and the bump feed points, an estimate on the placed database of 1.22 % VSS and 1.04 % VDD | sign-off `ir`; estimate in run record *Closure at the frozen outline* |
+| Static IR drop at full load | at most 2.4 % (3 % at 1.25 x) | 6.05 % VSS, 5.34 % VDD; with the band's M6 straps and the bump feed points, an estimate on the placed database of 1.22 % VSS and 1.04 % VDD | sign-off `ir`; estimate on run `place_trial_m6` (commit `75d6674`), run record *Closure at the frozen outline* |
 | Full-load power | (none) | 18.07 mW, 6.36 mW of it SRAMs at the duty-weighted figures, 0.332 mW leakage | sign-off `power` |
 | Throughput at 6 contexts | one message per 8 cycles | 8.000 cycles per message | sign-off `bench`, `goals` |
-| Instances | about 50,000 | 50,980 placed cells, fill and taps aside | sign-off `placement` |
-| Utilization | 53 % after global placement | 52.9 % (57.1 % final) | `outline_6`, sign-off `placement` |
+| Instances | about 50,000 | 50,980 placed cells, fill and taps aside, on the first pass; 46,888 after the closure's clock tree | sign-off `placement`; `closure_corridor` |
+| Utilization | 53 % after global placement | 52.9 % (57.1 % final) on the first pass; 53.0 % after global placement on the closure | `outline_6`, sign-off `placement`; `closure_corridor` (`make check-floorplan`) |
 | SLVT share | at most 25 % of instances | 3.3 % | `make check-layout` on the routed database |
 | Ring ranks | every ring flop within 30 ps of both ranks' mean | farthest 10.9 ps at SS | `make check-layout` |
-| Idle core-clock cell power | at most 15 % of full load | 17.6 % (1.030 of 5.838 mW at SS) on the first pass; 14.5 % (0.824 of 5.690 mW) on the closure tree-stage database with placement parasitics | `make power-ratio`; `closure_cts` |
-| Quarter-load core-clock cell power | at most 40 % of full load | 44.8 % (2.617 mW) on the first pass; 39.6 % (2.253 mW) on the closure tree-stage database | `make power-ratio`; `closure_cts` |
+| Idle core-clock cell power | at most 15 % of full load | 17.6 % (1.030 of 5.838 mW at SS) on the first pass; 14.5 % (0.824 of 5.690 mW) on the closure tree-stage database with placement parasitics | `make power-ratio`; `closure_cts` at commit `d35ad7c` |
+| Quarter-load core-clock cell power | at most 40 % of full load | 44.8 % (2.617 mW) on the first pass; 39.6 % (2.253 mW) on the closure tree-stage database | `make power-ratio`; `closure_cts` at commit `d35ad7c` |
 | No SRAM enabled in an idle cycle | none | none in 8,000 idle cycles, RTL and final netlist | `make sram-idle` |
 | Scan shift and four-state reset | every chain shifts; no control output unknown | 16 of 16 chains; no unknown output | `make scan-sim`, `make reset-sim` on the final netlist |
 
@@ -91,6 +94,9 @@ Open:
   port budgets. The clocks check passed on the first pass at 439 ps.
 - The Liberty views give `in_ready`'s clock-to-output up to 14.1 ps early against the block's own timing
   (`signoff/pending`, row `views`).
+- The testbench's own misses stand in `tb/pending`: two unit benches (`tests/unit/ppe_execute_tb.sv`,
+  `ppe_directory_tb.sv`) no longer build against the RTL and no target runs them, and two branches are not
+  reached (98.9 %).
 - A release counts the testbench alone, which leaves two control mutants that no port shows: an SRAM enable
   of an unaddressed way during a raw access, and reset reaching the register file's unit gate. The
   white-box bench catches both.
@@ -139,6 +145,7 @@ core-clock power by class on the routed first pass*).
 flop-weighted enable duty in the bench's idle, quarter-load and full-load runs.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views`,
+`doc-image-stage`,
 `report`, `report-cts`, `report-final`, `image` and `model`. Results go to `build/`, which may be a link to a
 cache folder.
 
