@@ -90,6 +90,9 @@ export ROUTABILITY_DRIVEN ?= 0
 # platform's default clock wire.
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+# A gate farther than this (um) from the buffer that drives its scan enable gets a buffer of its own.
+export SCAN_ENABLE_REACH ?= 20
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R

@@ -90,6 +90,42 @@ foreach gate $gates {
 }
 puts [format "CLOCK GATES %d moved to their sinks, %.1f um on average, %.1f um at most" [llength $gates] \
   [expr {[tcl::mathop::+ {*}$moved] / max(1, [llength $moved])}] [tcl::mathfunc::max 0 {*}$moved]]
+
+# SCAN ENABLE AT THE GATES
+# The scan enable was buffered at placement, before the gates moved. The register file's gates now stand
+# 35 to 45 um from the buffers that drive their SE pins, and on release_attempt_5's routed database those
+# two nets (64 and 59 pins, 174 and 210 um) gave 33 of the 81 pins over the slew limit at SS, up to
+# 0.424 ns, where the estimate had given 0.138 ns. The gates far from their SE driver get a buffer of
+# their own at their centre.
+set far_gates {}
+foreach gate $gates {
+  set net [[$gate findITerm SE] getNet]
+  if {$net eq "NULL"} continue
+  set driver {}
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+  if {$driver eq {}} continue
+  lassign [centre [$gate getBBox]] gx gy
+  lassign [centre [$driver getBBox]] dx dy
+  if {abs($gx - $dx) + abs($gy - $dy) > $::env(SCAN_ENABLE_REACH) * $dbu} { dict lappend far_gates [$net getName] $gate }
+}
+set enable_buffers 0
+dict for {net_name members} $far_gates {
+  set xs {}
+  set ys {}
+  foreach gate $members {
+    lassign [centre [$gate getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  insert_buffer -net $net_name -load_pins [lmap gate $members { get_pins [$gate getName]/SE }] \
+    -buffer_cell $::env(SCAN_ENABLE_BUFFER) -location [list $x $y] -buffer_name gate_scan_enable_$enable_buffers \
+    -net_name gate_scan_enable_net_$enable_buffers
+  incr enable_buffers
+}
+puts "SCAN ENABLE $enable_buffers buffers at [tcl::mathop::+ 0 {*}[lmap {net members} $far_gates { llength $members }]] gates"
+detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
