@@ -60,6 +60,23 @@ release_front
 global_route -start_incremental
 detailed_placement -incremental
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt -allow_congestion
+
+# HOLD AFTER LEGALISATION
+# The legaliser may still move a new cell some way: in one trial of this stage it moved one by 18 um, and
+# hold went from +3.0 ps after its repair to -7.50 ps on the new routes (scan_enable_gates). Hold is
+# repaired again on the legalised routes while it misses, twice at most.
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  set hold_slack [sta::worst_slack_cmd min]
+  puts [format "HOLD AFTER LEGALISATION round %d: %.2f ps" $round [expr {$hold_slack * 1e12}]]
+  if {$hold_slack >= 0} break
+  hold_front_fixed
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  release_front
+  global_route -start_incremental
+  detailed_placement -incremental
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt -allow_congestion
+}
 # The incremental legaliser places new and resized cells without moving the rest, and may leave a few
 # of them closer than the padding; legality is checked without it.
 set_placement_padding -global -left 0 -right 0
