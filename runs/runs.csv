@@ -34,9 +34,9 @@ place_trial_m6,75d6674,place,n/a,n/a,n/a,n/a,128,n/a,n/a,n/a,n/a,trial: closure_
 place_trial_strip,75d6674,place,n/a,n/a,n/a,n/a,78,n/a,n/a,n/a,n/a,trial: place_trial_m6 with a 6 um cell-free strip east of the microcode banks (lost in legalisation); 78 overflowed edges (64 on M6); the nets named were the microcode write data with their staging flops in the channel between the banks
 place_trial_hard,75d6674,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: full blockages also on the band corners and macro pockets; density 0.87 from the uniform 0.79; legalisation failed (DPL-0036)
 closure_channels,75d6674,place,n/a,n/a,n/a,n/a,44,n/a,n/a,n/a,n/a,full blockages on the channel between the microcode banks and a 6 um strip east of them kept through legalisation; density 0.82 from the uniform 0.74; trial route before the tree left 44 overflowed edges (21 on M4 and 16 on M6): the microcode write data crossing the east bank at y 100 to 107 um and rank A's scan links with buffers west of the rank
-place_trial_corridor,b6d4168,place,n/a,n/a,n/a,n/a,25,n/a,n/a,n/a,n/a,trial: closure_channels with the microcode banks 6 um below the core's north edge and a cell-free corridor above them; trial route before the tree left 25 overflowed edges (22 on M6), over the east bank at its write-data pins and at its south-east corner
+place_trial_corridor,b6d4168,place,n/a,n/a,n/a,n/a,25,n/a,n/a,n/a,n/a,"trial: closure_channels with the microcode banks 6 um below the core's north edge and a cell-free corridor above them; trial route before the tree left 25 overflowed edges (22 on M6), over the east bank at its write-data pins and at its south-east corner"
 closure_channels_grt,75d6674,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,global route stage at 25 % held back on closure_channels after its tree: 50 extra iterations without removing the overflow and a second round with a clock net's rule dropped; stopped
-closure_corridor,b6d4168,place,n/a,n/a,n/a,n/a,12,n/a,n/a,53.0,n/a,as place_trial_corridor with the banks 10 um below the north edge (MICROCODE_NORTH_GAP 10); trial route before the tree left 12 overflowed edges (9 on M6); tree stage: setup met, 2193 hold buffers, 46888 instances, mean register arrival 461.4 ps, inbound macros 38 ps early and microcode banks 49 ps late behind the new fetch gate
+closure_corridor,b6d4168,place,n/a,n/a,n/a,n/a,12,n/a,n/a,53.0,n/a,"as place_trial_corridor with the banks 10 um below the north edge (MICROCODE_NORTH_GAP 10); trial route before the tree left 12 overflowed edges (9 on M6); tree stage: setup met, 2193 hold buffers, 46888 instances, mean register arrival 461.4 ps, inbound macros 38 ps early and microcode banks 49 ps late behind the new fetch gate"
 closure_corridor_grt,b6d4168,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,global route stage at 25 % held back after closure_corridor's tree: 50 extra iterations without removing the overflow and a second round with a clock net's rule dropped; still running at the end of the session
 judge_cts11,b6d4168,grt,n/a,n/a,n/a,n/a,258,n/a,n/a,n/a,n/a,trial: global route of closure_corridor's tree-stage database at 25 % held back with the subtree roots' non-default rule removed: 258 overflowed edges (M4 87; M6 125; M7 28) in two clusters (beside rank A; around the inbound queue); 1065736 um of wire; the same trial with the rule kept was stopped after 2 h still iterating
 place_trial_ranks,c4529e8,place,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a,trial: rank A's inverters and their repair buffers held in the rank's region (845 cells); trial route of the placed database at 25 % held back: no overflow; 690879 um of wire against 946278 um on closure_corridor; 2 min 12 s
@@ -44,7 +44,7 @@ closure_ranks,c87ab5a,cts,n/a,n/a,n/a,n/a,n/a,n/a,46789,n/a,n/a,tree stage with 
 closure_ranks_grt,c87ab5a,grt,-134.1,n/a,n/a,2.6,0,n/a,n/a,n/a,n/a,global route stage at 25 % held back: no overflow after 11 extra iterations (3 min 34 s; 775927 um); setup repaired to +0.08 ps then -134.1 ps after 137 hold buffers and the incremental route (worst path alu0.a[4] to egress.push_header through an SDFHx1 QN at 17.8 fF and an INVx1 at 28 fF); detailed routing left to the release run
 closure_ranks_power,c87ab5a,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make power-ratio on closure_ranks_grt's database with placement parasitics at SS: full 5.748 mW; idle 0.803 mW (14.0 %; 0.419 mW leakage); quarter 2.214 mW (38.5 %); PASS on this database only
 release_attempt_1,25eb7e2,route,n/a,n/a,n/a,n/a,0,5485,n/a,n/a,n/a,make signoff NUM_CORES=8 from a clean clone with an empty build folder; stages identical to closure_ranks up to global route (same databases); detailed routing at 12 threads: 54385 26716 25110 9793 7253 6434 5939 5556 5485 violations in iterations 0 to 8 (2 h 3 min); stopped as not converging; no sign-off verdict
-closure_density,e02e70a,grt,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a,trial: PLACE_DENSITY_MARGIN 0 (global placement at the uniform 0.750; timing-driven repair raised it to 0.839); 10 um squares at 60 % cell area or more after placement 51 to 17; tree stage: mean register arrival 495.4 ps (461.4 before) and 2245 hold buffers; global route after the tree converged at 25 % after 44 extra iterations in 36 min with 950689 um of wire (775927 um in closure_ranks_grt); setup on the global route's parasitics -1770.5 ps over 540 endpoints before repair (-191.1 ps in closure_ranks_grt); stopped there, so no detailed routing
+closure_density,e02e70a,grt,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a,"trial: PLACE_DENSITY_MARGIN 0 (global placement at the uniform 0.750; timing-driven repair raised it to 0.839); 10 um squares at 60 % cell area or more after placement 51 to 17; tree stage: mean register arrival 495.4 ps (461.4 before) and 2245 hold buffers; global route after the tree converged at 25 % after 44 extra iterations in 36 min with 950689 um of wire (775927 um in closure_ranks_grt); setup on the global route's parasitics -1770.5 ps over 540 endpoints before repair (-191.1 ps in closure_ranks_grt); stopped there, so no detailed routing"
 closure_padding,a37f3ec,grt,-7.37,n/a,n/a,2.12,0,n/a,47526,n/a,n/a,ranks fixed without regions; rank A's 376 west repeaters moved east of its flops by script; one site of padding on every other cell in detailed placement (abutting pairs 17039 to 791); placement setup +0.018 ps after repair; tree 2083 hold buffers with mean register arrival 459.4 ps; global route stage of 5ea6391 (second setup repair after hold): no overflow at 25 % after 10 extra iterations (2 min 38 s; 745877 um); 644 hold buffers; stage ends at -7.37 ps setup and +2.12 ps hold on estimates; cells counted without taps
 release_attempt_2,5ea6391,route,n/a,n/a,n/a,n/a,0,2,n/a,n/a,n/a,make signoff NUM_CORES=8 from a clean clone with an empty build folder; databases identical to closure_padding through global route; detailed routing at 12 threads: 45358 18196 16867 3422 1118 490 199 105 50 23 9 4 2 violations in iterations 0 to 12 then 2 to the end (1 h 18 min; 643987 um; no antenna violation); the 2 are M4 spacing between each north directory way's rd_out[0] and the abutting south way; the ECO stage then stopped on congestion in its incremental global route after rerouting 6319 nets (its timing had no wire parasitics); no sign-off verdict
 closure_grid,5ea6391,grt,-4.34,n/a,n/a,-24.53,0,n/a,n/a,n/a,n/a,trial not committed: core M5 straps at 10.8 um and the macros' own at 5.4 um on closure_padding's flow; global route alike (no overflow after 10 extra iterations; 745436 um); not routed in detail since the 5.4 um grid's routing converged
@@ -52,7 +52,7 @@ eco_incremental,bfb17a3,eco,1.05,n/a,n/a,5.00,n/a,n/a,n/a,n/a,n/a,trial on a cop
 eco_in_place,4c525ec,eco,0.13,0.0,n/a,-64.29,n/a,n/a,n/a,n/a,n/a,trial on a copy of release_attempt_2's routed database: in-place ECO; 50 cells swapped to another flavour for setup (-70.94 to +0.13 ps); none moved or added; hold unchanged at -64.29 ps (func; -42.09 ps at FF over 141 endpoints) and -23.06 ps (shift)
 release_attempt_3,4e2f909,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make signoff NUM_CORES=8 from a clean clone; stopped at the tree stage on finding that the ECO and global route stages timed without wire parasitics and with a misplaced port reference; no verdict
 grt_hold,6866729,grt,-300.97,n/a,n/a,-119.79,n/a,n/a,n/a,n/a,n/a,trial: first half of release_attempt_4's global route stage on its tree-stage database (global route then parasitics) with and without reading the SDC again: hold -119.79 ps in both over 1536 and 1523 endpoints (920 data inputs; about 530 scan inputs; 78 SRAM write data); setup -300.97 ps before repair; the worst capture clock passes the root buffer of the register file's g_context[3].result_clk subtree at 189.2 ps at SS
-release_attempt_4,6866729,route,n/a,n/a,n/a,n/a,0,0,n/a,n/a,n/a,make signoff NUM_CORES=8 from a clean clone with an empty build folder (started 09:21); global route stage: no overflow after 15 extra iterations (760406 um); setup -0.22 ps and hold -71.68 ps on its estimates (hold repair warned RSZ-0064); detailed routing at 12 threads: 49578 21571 19423 3840 1503 801 408 223 138 108 34 17 9 9 0 violations in 15 iterations (1 h 38 min; 666022 um; no antenna violation); the clone was then brought to fe47cc4 (ECO stage and records changed; every earlier stage kept by its content stamp) and make signoff continued; ECO: 11 flavour swaps took setup from -19.16 to +0.39 ps (hold -78.43 ps) and left 33 nets without wires, so the views stopped; whole sign-off run (-j 8) on that database: PASS lock size structure placement design crossings grid equiv coverage bench rtl corners power macros gatesim mutants; IR drop 2.00 % VDD and 2.15 % VSS (under the limit; its check failed only on the stale pending row); FAIL parasitics (33 open nets); routing open (33 opens and the sign-off's corner spacing on M2 to M7: 1803 6915 4579 974 27 2); drc open in six rules (V1.M2.EN.2 13927, M3.S.6 2434, M2.S.6 777, V1.S.3 15, M4.S.2 4, M2.S.2 1) and 11 shapes missing from the GDS; slack open on hold only (-78.4 ps at FF over 303 endpoints; 6 at SS); slew 179 pins at SS (worst 0.600 ns); lvs open on the 33 opens and 11 missing shapes (no short); clocks fail on port skew 75.5 ps (62.5 allowed; 16 of 191 port registers) and clock-pin slew 70.9 ps at TT on 3 pins; setup +0.9 ps; full-load power 17.944 mW; SIGNOFF FAIL: 20 passed; failed ir (stale pending row only), parasitics, clocks, record; open routing, drc, lvs, slack, electrical; own checks: scan-sim PASS (16 of 16 chains on the final netlist), reset-sim PASS, sram-idle PASS (no SRAM enabled in an idle cycle, RTL and netlist); power-ratio, check-layout, check-views and analyses could not measure (33 nets without wires, so no extraction)
+release_attempt_4,6866729,route,n/a,n/a,n/a,n/a,0,0,n/a,n/a,n/a,"make signoff NUM_CORES=8 from a clean clone with an empty build folder (started 09:21); global route stage: no overflow after 15 extra iterations (760406 um); setup -0.22 ps and hold -71.68 ps on its estimates (hold repair warned RSZ-0064); detailed routing at 12 threads: 49578 21571 19423 3840 1503 801 408 223 138 108 34 17 9 9 0 violations in 15 iterations (1 h 38 min; 666022 um; no antenna violation); the clone was then brought to fe47cc4 (ECO stage and records changed; every earlier stage kept by its content stamp) and make signoff continued; ECO: 11 flavour swaps took setup from -19.16 to +0.39 ps (hold -78.43 ps) and left 33 nets without wires, so the views stopped; whole sign-off run (-j 8) on that database: PASS lock size structure placement design crossings grid equiv coverage bench rtl corners power macros gatesim mutants; IR drop 2.00 % VDD and 2.15 % VSS (under the limit; its check failed only on the stale pending row); FAIL parasitics (33 open nets); routing open (33 opens and the sign-off's corner spacing on M2 to M7: 1803 6915 4579 974 27 2); drc open in six rules (V1.M2.EN.2 13927, M3.S.6 2434, M2.S.6 777, V1.S.3 15, M4.S.2 4, M2.S.2 1) and 11 shapes missing from the GDS; slack open on hold only (-78.4 ps at FF over 303 endpoints; 6 at SS); slew 179 pins at SS (worst 0.600 ns); lvs open on the 33 opens and 11 missing shapes (no short); clocks fail on port skew 75.5 ps (62.5 allowed; 16 of 191 port registers) and clock-pin slew 70.9 ps at TT on 3 pins; setup +0.9 ps; full-load power 17.944 mW; SIGNOFF FAIL: 20 passed; failed ir (stale pending row only), parasitics, clocks, record; open routing, drc, lvs, slack, electrical; own checks: scan-sim PASS (16 of 16 chains on the final netlist), reset-sim PASS, sram-idle PASS (no SRAM enabled in an idle cycle, RTL and netlist); power-ratio, check-layout, check-views and analyses could not measure (33 nets without wires, so no extraction)"
 eco_reroute,3ca7626,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial on a copy of release_attempt_2's routed database: in-place ECO (50 swaps) then global route of the 155 nets that lost their wires and detailed routing: 1322278 violations at 40 % of the first iteration with 29.4 GB; stopped
 closure_gates_grt,e9480f4,grt,-22.69,n/a,n/a,-4.98,n/a,n/a,n/a,n/a,n/a,trial: tree and global route stages of e9480f4 on release_attempt_4's placed database at 6 threads; 152 clock gates moved to their sinks (38.8 um on average; they then drive their subtrees over 27.8 um at most against up to 86.2 um in release_attempt_4); tree stage hold 1076 endpoints at -57.3 ps repaired with 2048 buffers; mean register arrival 487.6 ps at SS on placement estimates; global route stage hold 149 endpoints at -70.41 ps (release_attempt_4: 1770 at -119.79) repaired to +3.19 ps with 153 buffers; last setup repair +10.03 ps; stage end -22.69 ps setup and -4.98 ps hold after legalisation (first run stopped on a missing setting; the second is the one given)
 final_no_eco,827df68,final,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: release_attempt_4's routed database filled and written as GDS without the ECO (make final gds with RUN_ECO 0 on a copy of its build); signoff run --only routing drc lvs: routing 1 place (M4 spacing and end-of-line keep-out between a VDD via pad and clknet_0_dispatch.table_entry[31].entry_clk at 121.400 129.885 um; 666020 um); drc and lvs clean (each failed only on its stale pending row); the corner-spacing and minimum-area markers and the deck's V1 enclosures of release_attempt_4 came from the ECO's database written after extraction
@@ -64,3 +64,11 @@ eco_hold_incremental,c2ea78a,eco,0.39,n/a,n/a,-38.62,n/a,n/a,n/a,n/a,n/a,trial o
 rr_no_pin_access,c2ea78a,route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: rr_incremental again with detailed_route -no_pin_access: the same DRT-1231 on the same pin at 10 % of the first iteration
 closure_grt_incremental,c8cae45,grt,10.38,n/a,n/a,2.90,0,n/a,n/a,n/a,n/a,trial: global route stage with each legalisation incremental (detailed_placement -incremental; padding left out of the legality check) on closure_gates_grt's tree-stage database at 6 threads: no overflow (759908 um before repair); first setup repair +0.063 ps; hold 148 endpoints repaired to +3.34 ps with 236 buffers; legalisations moved 78 907 and 240 um in all; last setup repair +10.50 ps; last hold repair found none; stage end +10.38 ps setup and +2.90 ps hold (against -38.50 and -11.04 with plain legalisation); not routed in detail (a first attempt stopped on the padding check of 33 new or resized cells)
 release_attempt_5,c2ea78a,signoff,0.2,0.0,n/a,-16.42,0,0,47217,56.1,7426.9,make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record from a clean clone with an empty build folder (13:52 to 17:54 UTC; 4 h 2 min); gates at their sinks; global route stage no overflow (759908 um) and -38.50 ps setup and -11.04 ps hold at its end; detailed routing at 12 threads 46994 20326 18323 4196 1697 759 448 342 303 280 204 93 48 47 9 6 6 6 6 2 2 1 1 1 1 1 1 1 1 1 0 violations (31 iterations; 2 h 4 min; 659029 um; 769212 vias; no antenna violation); ECO: 11 flavour swaps with every wire kept took setup from -45.37 to +0.03 ps (hold -18.27 ps func and -10.21 ps shift on its own extraction); sign-off: PASS lock size structure placement design crossings equiv grid lvs rtl coverage parasitics corners bench power macros ir gatesim drc mutants exceptions constrained sdc goals (24); open routing (1 place: M4 spacing and end-of-line keep-out between a VDD via pad and _31243_ at 121.400 125.031 um) slack (hold -16.4 ps SS on 1 endpoint; -6.5 ps TT on 2; -10.4 ps FF on 26; setup +0.2 ps SS) electrical (81 slew pins at SS; worst 0.468 ns); failed clocks (clock-pin slew 160.4 ps at TT on 23 pins; no pending row); SIGNOFF FAIL; IR 1.98 % VDD and 2.12 % VSS; power 17.864 mW; own checks PASS scan-sim reset-sim sram-idle power-config power-ratio (idle 13.3 %; quarter 38.3 %) check-layout (SLVT 2.9 %; 53.0 % after global placement) check-views analyses; failing-input runs all as expected except scan-sim-fails (expected text held an earlier chain length; fixed after the run and passing on its netlist)
+rr_pin_access,ba7399c,route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: on a copy of release_attempt_5's routed database the wire of the clock leaf clknet_4_3__leaf_dispatch.slot[0].header_gate.gated_clk removed and pin_access run again before detailed_route in a new session at 4 threads: the router took up every net's guides (track assignment of 285641 vertical wires) and stopped at 20 % of the first iteration (3 min; 18.6 GB) with DRT-1231 on another scan-enable pin (execute.regfile.g_context[2].g_register[5].value[30]); the routed database stores one preferred access point on each of the two pins named by DRT-1231
+routed_slew_nets,ba7399c,route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,reading of release_attempt_5's ECO database and its sign-off slew report: the 81 pins over the slew limit at SS lie on 14 nets routed 83 to 261 um (two scan enable nets of the register file's gates 174 and 210 um with 33 pins; five placement buffers' nets 157 to 258 um); all signal and clock nets 659028 um routed against 551221 um of half-perimeters; 234 nets over 30 um at more than 2.5 times their half-perimeter; one clock net over 3 times (the 160.4 ps leaf; 112.5 um against 23.9 um)
+grt_slew_estimate,ba7399c,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: release_attempt_5's global route database routed again (global_route at 25 % held back) and estimated at 4 threads: place12430/A 198 ps (routed 468); _48540_/A1 189 ps (457); a register file result gate SE 138 ps (424); _43809_/B1 255 ps (407); the 160.4 ps clock pin 24 ps
+scan_enable_gates,8c32a91,grt,8.56,n/a,n/a,-7.50,0,n/a,n/a,n/a,n/a,trial: tree and global route stages of 8c32a91 at 4 threads from the placement database of ba7399c's flow: SCAN ENABLE 21 buffers at 102 gates; no overflow (762832 um before repair); hold +3.02 ps after the last repair and -7.50 ps at the stage's end after the legaliser moved one new cell 18 um (378.0 um in all)
+grt_hold_loop,4116dec,grt,8.56,n/a,n/a,3.02,0,n/a,n/a,n/a,n/a,trial: global route stage of 4116dec at 4 threads on scan_enable_gates' tree database: hold after legalisation round 1 -7.50 ps; 27 hold buffers (55.5 um of displacement); round 2 +3.02 ps; no overflow
+grt_slew_fresh,4116dec,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: the global route databases of ba7399c's flow (stopped release_attempt_6) and of grt_hold_loop each routed again from scratch and estimated at 2 threads: clock gates' SE pins 284.5 ps at worst with 20 over 256 ps without the scan enable buffers; 144.4 ps and none with them
+release_attempt_6,ba7399c,route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release run (make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record from a clean clone; 18:28 UTC) stopped in detailed routing after 4 iterations (45833 19580 18952 4212 violations) to start release_attempt_7 from 4116dec with the scan enable buffers and the hold loop; its global route stage ended at +10.38 ps setup and +2.90 ps hold with no overflow (the figures of closure_grt_incremental)
+clock_guides,4116dec,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,reading of global route guides against the pins' half-perimeter for every clock net: release_attempt_5's routed database clknet_4_3__leaf_dispatch.slot[0].header_gate.gated_clk 122.0 um against 24.8 um (routed 112.5 um; the 160.4 ps pin) and no other above 2.74 times; release_attempt_7's global route database the same gate's leaf (buffer at 79.3 111.8 um between the inbound queue's macros) 85.5 um against 30.3 um; 64 of 730 leaf buffers over 10 um from their sinks' centre (37.0 um at most)
