@@ -93,6 +93,8 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 # A gate farther than this (um) from the buffer that drives its scan enable gets a buffer of its own.
 export SCAN_ENABLE_REACH ?= 20
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+# A clock leaf buffer farther than this (um) from the centre of its sinks moves there after the tree.
+export CLOCK_LEAF_REACH ?= 10
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R

@@ -221,6 +221,48 @@ foreach net [$block getNets] {
 }
 puts "CLOCK NETS $ndr_nets lose their non-default rule"
 
+# LEAF BUFFERS AT THEIR SINKS
+# The builder puts a buffer at its branch point, and one that falls on a macro is legalised at the macro's
+# edge. A leaf of dispatch.slot[0].header_gate stood between the inbound queue's two macros, 25 um from its
+# ten sinks beyond the east one, and its route went round that macro: 85.5 um of guides against a 30.3 um
+# half-perimeter (release_attempt_7's global route), and on release_attempt_5 160.4 ps of clock-pin slew
+# at TT against 60 ps. A leaf buffer farther than CLOCK_LEAF_REACH um from the centre of its sinks moves
+# there; the wire from its parent grows instead, on the upper layers.
+set leaf_moves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set box {}
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst} continue
+    if {![is_flop $sink]} {
+      set box {}
+      break
+    }
+    lassign [centre [$sink getBBox]] x y
+    if {$box eq {}} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+  }
+  if {$box eq {}} continue
+  lassign $box x0 y0 x1 y1
+  set cx [expr {($x0 + $x1) / 2}]
+  set cy [expr {($y0 + $y1) / 2}]
+  lassign [centre [$inst getBBox]] bx by
+  set distance [expr {(abs($bx - $cx) + abs($by - $cy)) / double($dbu)}]
+  if {$distance <= $::env(CLOCK_LEAF_REACH)} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+  lappend leaf_moves $distance
+}
+puts [format "CLOCK LEAVES %d moved to their sinks, %.1f um at most" [llength $leaf_moves] \
+  [tcl::mathfunc::max 0 {*}$leaf_moves]]
+
 detailed_placement
 read_mode func 1
 estimate_parasitics -placement
