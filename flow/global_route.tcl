@@ -61,15 +61,19 @@ global_route -start_incremental
 detailed_placement -incremental
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt -allow_congestion
 
-# HOLD AFTER LEGALISATION
-# The legaliser may still move a new cell some way: in one trial of this stage it moved one by 18 um, and
-# hold went from +3.0 ps after its repair to -7.50 ps on the new routes (scan_enable_gates). Hold is
-# repaired again on the legalised routes while it misses, twice at most.
-for {set round 1} {$round <= 2} {incr round} {
+# TIMING AFTER LEGALISATION
+# The legaliser may still move a new cell some way, and the routes change under it. In one trial of this
+# stage it moved one by 18 um and hold went from +3.0 ps after its repair to -7.50 ps (scan_enable_gates);
+# in another it moved one by 16.5 um and setup went from +10.05 to -5.90 ps (clock_leaves). Setup and then
+# hold are repaired again on the legalised routes while either misses, twice at most.
+for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
+  set setup_slack [sta::worst_slack_cmd max]
   set hold_slack [sta::worst_slack_cmd min]
-  puts [format "HOLD AFTER LEGALISATION round %d: %.2f ps" $round [expr {$hold_slack * 1e12}]]
-  if {$hold_slack >= 0} break
+  puts [format "TIMING AFTER LEGALISATION round %d: setup %.2f ps, hold %.2f ps" $round \
+    [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+  if {$setup_slack >= 0 && $hold_slack >= 0 || $round == 3} break
+  if {$setup_slack < 0} { repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 }
   hold_front_fixed
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   release_front
