@@ -72,5 +72,5 @@ grt_hold_loop,4116dec,grt,8.56,n/a,n/a,3.02,0,n/a,n/a,n/a,n/a,trial: global rout
 grt_slew_fresh,4116dec,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: the global route databases of ba7399c's flow (stopped release_attempt_6) and of grt_hold_loop each routed again from scratch and estimated at 2 threads: clock gates' SE pins 284.5 ps at worst with 20 over 256 ps without the scan enable buffers; 144.4 ps and none with them
 release_attempt_6,ba7399c,route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release run (make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record from a clean clone; 18:28 UTC) stopped in detailed routing after 4 iterations (45833 19580 18952 4212 violations) to start release_attempt_7 from 4116dec with the scan enable buffers and the hold loop; its global route stage ended at +10.38 ps setup and +2.90 ps hold with no overflow (the figures of closure_grt_incremental)
 clock_guides,4116dec,grt,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,reading of global route guides against the pins' half-perimeter for every clock net: release_attempt_5's routed database clknet_4_3__leaf_dispatch.slot[0].header_gate.gated_clk 122.0 um against 24.8 um (routed 112.5 um; the 160.4 ps pin) and no other above 2.74 times; release_attempt_7's global route database the same gate's leaf (buffer at 79.3 111.8 um between the inbound queue's macros) 85.5 um against 30.3 um; 64 of 730 leaf buffers over 10 um from their sinks' centre (37.0 um at most)
-clock_leaves,7420cb5,grt,-5.90,n/a,n/a,3.13,0,n/a,n/a,n/a,n/a,trial: tree and global route stages of 7420cb5 (with 4116dec's hold loop) at 3 threads from the placement database of ba7399c's flow: CLOCK LEAVES 48 moved to their sinks (34.1 um at most); mean register arrival 488.1 ps at the SRAM step (487.6 ps without); no overflow (760477 um before repair); setup +10.05 ps after the last repair and -5.90 ps at the stage's end after the legaliser moved a new cell 16.5 um; hold +3.13 ps; largest clock guide ratio 2.49 (clknet_1_1__leaf_execute.sequencer.state_clk); 17 leaf buffers over 10 um from their sinks' centre (64 in release_attempt_7's)
-grt_timing_loop,c94376e,grt,5.59,n/a,n/a,3.13,0,n/a,n/a,n/a,n/a,trial: global route stage of c94376e at 3 threads on clock_leaves' tree database: timing after legalisation round 1 setup -5.90 ps and hold +3.13 ps; 28 setup endpoints repaired to +10.05 ps (17 flavour swaps; 2 buffers; 1 clone); no hold violation; 5.3 um of displacement; round 2 setup +5.59 ps and hold +3.13 ps; no overflow
+clock_leaves,53163bc,grt,-5.90,n/a,n/a,3.13,0,n/a,n/a,n/a,n/a,trial: tree and global route stages of 53163bc (with 4116dec's hold loop) at 3 threads from the placement database of ba7399c's flow: CLOCK LEAVES 48 moved to their sinks (34.1 um at most); mean register arrival 488.1 ps at the SRAM step (487.6 ps without); no overflow (760477 um before repair); setup +10.05 ps after the last repair and -5.90 ps at the stage's end after the legaliser moved a new cell 16.5 um; hold +3.13 ps; largest clock guide ratio 2.49 (clknet_1_1__leaf_execute.sequencer.state_clk); 17 leaf buffers over 10 um from their sinks' centre (64 in release_attempt_7's)
+grt_timing_loop,8810e42,grt,5.59,n/a,n/a,3.13,0,n/a,n/a,n/a,n/a,trial: global route stage of 8810e42 at 3 threads on clock_leaves' tree database: timing after legalisation round 1 setup -5.90 ps and hold +3.13 ps; 28 setup endpoints repaired to +10.05 ps (17 flavour swaps; 2 buffers; 1 clone); no hold violation; 5.3 um of displacement; round 2 setup +5.59 ps and hold +3.13 ps; no overflow
