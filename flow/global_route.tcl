@@ -5,6 +5,34 @@ read_mode func 1
 set block [ord::get_db_block]
 file delete {*}[glob -nocomplain $build_dir/reports/5_1_congestion*.rpt]
 
+# ROW ORIENTATION
+# The incremental legaliser leaves a new cell in the orientation that the resizer gave it, R0, even in an
+# MX row: 35 cells of release_attempt_7 sat upside down, their supply pins on the other rail, which gave
+# sign-off 70 supply pins cut off from the grid and VDD to VSS shorts. Each cell takes its row's
+# orientation, mirrored in x where it was.
+proc orient_to_rows {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] { dict set rows [lindex [$row getOrigin] 1] [$row getOrient] }
+  set turned 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set y [lindex [$inst getLocation] 1]
+    if {![dict exists $rows $y]} continue
+    set mirrored [expr {[$inst getOrient] in {MY R180}}]
+    if {[dict get $rows $y] eq "R0"} {
+      set orient [expr {$mirrored ? "MY" : "R0"}]
+    } else {
+      set orient [expr {$mirrored ? "R180" : "MX"}]
+    }
+    if {[$inst getOrient] ne $orient} {
+      $inst setLocationOrient $orient
+      incr turned
+    }
+  }
+  return $turned
+}
+
 # GLOBAL ROUTE
 # Signals use M2 to M7 and the trees M4 to M7. Part of each layer's tracks is held back for the
 # detailed router's pin access and the power grid's vias.
@@ -28,6 +56,7 @@ repair_design
 # (closure_grt_incremental).
 global_route -start_incremental
 detailed_placement -incremental
+puts "ROW ORIENTATION [orient_to_rows] cells turned"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt -allow_congestion
 
 estimate_parasitics -global_routing
@@ -38,6 +67,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 release_front
 global_route -start_incremental
 detailed_placement -incremental
+puts "ROW ORIENTATION [orient_to_rows] cells turned"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_hold.rpt -allow_congestion
 
 # SETUP AFTER HOLD
@@ -59,6 +89,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 release_front
 global_route -start_incremental
 detailed_placement -incremental
+puts "ROW ORIENTATION [orient_to_rows] cells turned"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt -allow_congestion
 
 # TIMING AFTER LEGALISATION
@@ -79,6 +110,7 @@ for {set round 1} {$round <= 3} {incr round} {
   release_front
   global_route -start_incremental
   detailed_placement -incremental
+  puts "ROW ORIENTATION [orient_to_rows] cells turned"
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt -allow_congestion
 }
 # The incremental legaliser places new and resized cells without moving the rest, and may leave a few
