@@ -255,7 +255,9 @@ sign-off command, the project's own scripts and the Murphi models.
        On the routed database of ``release_attempt_5`` (``c2ea78a``) sign-off finds hold at -16.4 ps at SS
        (one scan input) and -10.4 ps at FF (26 endpoints), against -78.4 ps on ``release_attempt_4``; the
        global route stage's legalisation had moved cells by 1,163 um after its last repairs, and is
-       incremental since (``c8cae45``, stage end +2.90 ps hold in trial ``closure_grt_incremental``).
+       incremental since (``c8cae45``, stage end +2.90 ps hold in trial ``closure_grt_incremental``), and
+       repairs again while the legalised routes miss hold. On ``release_attempt_7`` (``4116dec``) sign-off
+       finds hold at -4.5 ps at SS (the same scan input) and -5.6 ps at FF (20 endpoints), met at TT.
      - ``make hold-report``, ``make power-breakdown``, ``make lockstep``, hold buffer count after the tree;
        ``closure_gates_grt``
    * - C5
@@ -282,7 +284,10 @@ sign-off command, the project's own scripts and the Murphi models.
        and DRC and LVS pass on it (trial ``final_no_eco``); the ECO now writes its database without
        extracting first, since extraction drops the router's patches. ``release_attempt_5``: zero router
        violations after 31 iterations (2 h 4 min), DRC, LVS and parasitics pass in sign-off, and its routing
-       check finds one place at a VDD via pad on M4.
+       check finds one place at a VDD via pad on M4. ``release_attempt_7``: zero router violations after
+       22 iterations (1 h 49 min) and no via pad place; its routing check's one short, and the grid and LVS
+       failures, come from 35 cells that the incremental legaliser left upside down in their rows, which the
+       global route stage now turns to their rows' orientation (trial ``row_orientation``, not routed yet).
    * - C8
      - Two control mutants survived because no port shows them: a way enabled beside the addressed one in a
        raw access, and reset not reaching the register file's unit gate.

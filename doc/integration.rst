@@ -8,8 +8,8 @@ takes message headers on its north edge and sends headers on its south edge, bot
 
 The port behaviour, header formats and ordering rules are in the note *Planet-PPE interface*. The floorplan
 and budgets behind these figures are derived in *Planet-PPE design specification*. Measured figures come from
-the release run ``release_attempt_5`` (``make signoff`` from a clean clone of commit ``c2ea78a``) and the
-whole sign-off run on its filled database, unless a row names another run. That run did not sign the block
+the release run ``release_attempt_7`` (``make signoff`` from a clean clone of commit ``4116dec``, its final
+stage at ``a0808e5``) and the whole sign-off run on its filled database, unless a row names another run. That run did not sign the block
 off (see *Known limits*).
 
 Outline
@@ -119,13 +119,13 @@ Clock           Frequency   Notes
 ==============  ==========  ============================================================================
 
 The chip's clock tree must allow for the block's insertion delay, which is the mean register arrival from
-the clock pin in the whole sign-off run of ``release_attempt_5`` (both modes give the same figures):
+the clock pin in the whole sign-off run of ``release_attempt_7`` (both modes give the same figures):
 
 ==============  ==========  ==========  ==========
 Clock           SS          TT          FF
 ==============  ==========  ==========  ==========
-``core_clk``    461.4 ps    329.1 ps    254.9 ps
-``fabric_clk``  224.5 ps    159.8 ps    122.9 ps
+``core_clk``    462.6 ps    330.0 ps    255.4 ps
+``fabric_clk``  223.2 ps    158.8 ps    122.2 ps
 ==============  ==========  ==========  ==========
 
 At SS the core registers spread from 408.7 to 516.6 ps and the ring flops from 218.5 to 229.4 ps
@@ -254,17 +254,17 @@ macro's enable duty in the workload, so it is an estimate.
 ===============================================  =================  ====================  =========================
 Figure                                           Target             Measured              Run
 ===============================================  =================  ====================  =========================
-Full-load power                                  none               17.864 mW             sign-off ``power``
+Full-load power                                  none               17.871 mW             sign-off ``power``
 SRAMs at full load, duty-weighted                none               6.366 mW              sign-off ``power``
-Leakage                                          0.3 mW (budget)    0.301 mW              sign-off ``power``
-Idle core-clock cell power                       at most 15 %       13.3 % (0.765 of      ``make power-ratio``
-                                                                    5.738 mW)
-Quarter-load core-clock cell power               at most 40 %       38.3 % (2.197 mW)     ``make power-ratio``
+Leakage                                          0.3 mW (budget)    0.309 mW              sign-off ``power``
+Idle core-clock cell power                       at most 15 %       13.3 % (0.763 of      ``make power-ratio``
+                                                                    5.742 mW)
+Quarter-load core-clock cell power               at most 40 %       38.1 % (2.190 mW)     ``make power-ratio``
 SRAMs enabled in an idle cycle                   none               none in 8,000         ``make sram-idle``
                                                                     idle cycles
-Static IR drop at full load                      at most 2.4 %      2.12 % VSS,           sign-off ``ir``
-                                                                    1.98 % VDD
-SLVT share of instances                          at most 25 %       2.9 %                 ``make check-layout``
+Static IR drop at full load                      at most 2.4 %      2.12 % VSS,           sign-off ``ir`` in
+                                                                    1.98 % VDD            ``release_attempt_5``
+SLVT share of instances                          at most 25 %       3.1 %                 ``make check-layout``
 ===============================================  =================  ====================  =========================
 
 The kit's SRAM Liberty charges every clock edge whether the macro is enabled or not, so a chip-level power
@@ -311,10 +311,11 @@ timer that leaves it out reads ``in_ready`` up to 14.1 ps early at SS.
 Known limits
 ------------
 
-- The block is not signed off. On ``release_attempt_5``'s database hold misses by 16.4 ps at SS on one scan
-  input and by 10.4 ps at FF on 26 endpoints, 81 pins exceed the slew limit at SS, one leaf clock net has
-  160.4 ps of slew at TT, and sign-off's routing check finds one place at a VDD via pad on M4. Setup, DRC,
-  LVS and the IR drop are met. The release notes list every open item with its figure.
+- The block is not signed off. On ``release_attempt_7``'s database 35 cells sit upside down in their rows,
+  with their supply pins on the other rail, so the grid and LVS checks fail and IR drop could not be
+  measured there. Hold misses by 4.5 ps at SS on one scan input and by 5.6 ps at FF on 20 endpoints, one pin
+  exceeds the slew limit at SS, and one leaf clock net has 101.85 ps of slew at TT. Setup and DRC are met.
+  The IR figure above is ``release_attempt_5``'s. The release notes list every open item with its figure.
 - The SRAM macros have typical-only views. Every path through an SRAM is timed with a 10 % derate at every
   corner, and its figures, like the SRAM power, are estimates. The Liberty models inherit this.
-- Timing in the views is that of ``release_attempt_5``'s database, and will change with the next release run.
+- Timing in the views is that of ``release_attempt_7``'s database, and will change with the next release run.
