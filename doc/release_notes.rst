@@ -109,4 +109,4 @@ Known weaknesses
   ``check-views-fails`` made the Liberty check fail on the rise arc of ``in_ready`` (-5.6 ps), but its
   expected text also names the fall arc, which moved by less than the 5 ps tolerance on this database. The
   IR case of ``analyses-fails`` needs sign-off's IR report, which this database did not give. Both stay as
-  listed misses.
+  listed misses in the sign-off pending list, with the failed IR analysis.

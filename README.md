@@ -10,7 +10,8 @@ to east on its own 1 GHz clock. The block is flat, in ASAP7, at 800 MHz, with te
 
 The picture is the filled final database of the release run `release_attempt_7` (`make signoff` from a clean
 clone of `4116dec`, its final stage and sign-off at `a0808e5`), made by `make doc-image-stage
-DOC_IMAGE_STAGE=final` on a copy of that database: microcode banks north-west, 10 um below the north edge with
+DOC_IMAGE_STAGE=final` on a copy of that database, the newest routed one (the later trials stopped after
+global routing): microcode banks north-west, 10 um below the north edge with
 the cell-free corridor, channel and pin strip beside them, inbound queue north centre, directory ways
 north-east in two columns of two, 0.48 um apart, egress queue south centre and the ring band along the south
 edge, its ranks' wires running west to east.
@@ -86,7 +87,7 @@ Closed:
   `check-views-fails` missed: its pin capacitance case made `check_liberty` fail on the rise arc of
   `in_ready` (-5.6 ps), but its expected text also names the fall arc, which moved by less than the 5 ps
   tolerance on this database; and `analyses-fails` missed on its IR case, which needs sign-off's IR report.
-  Both stay as listed misses.
+  Both stay as listed misses, with the IR analysis, in `signoff/pending`.
 - The hand-off views with their own checks (`make views`, `make check-views`): netlist with and without
   physical cells, LEF abstract with the bump footprints as supply pins, Liberty and SPEF at SS, TT and FF,
   SDC by mode, scan description and bump and grid map.
@@ -115,7 +116,8 @@ Open:
   of an unaddressed way during a raw access, and reset reaching the register file's unit gate. The
   white-box bench catches both.
 
-Each miss stands in `signoff/pending` with its figure and reason (there is no `tb/pending`):
+Each miss stands in `signoff/pending` with its figure and reason, the sign-off command's checks as `ppe:CHECK` and
+the project's own as rows of their own (there is no `tb/pending`):
 
 | Row | Figure | Run |
 |---|---|---|
@@ -126,6 +128,9 @@ Each miss stands in `signoff/pending` with its figure and reason (there is no `t
 | `ppe:slack` | hold -4.5 ps at SS (1 endpoint), -5.6 ps at FF (20) | sign-off `slack` in `release_attempt_7` |
 | `ppe:electrical` | 1 pin over the slew limit at SS, 0.3226 ns | sign-off `electrical` in `release_attempt_7` |
 | `ppe:clocks` | clock-pin slew 101.85 ps at TT on 15 pins | sign-off `clocks` in `release_attempt_7` |
+| `analyses-ir` | the project's IR analysis failed: no sign-off IR report on this database | `make analyses` in `release_attempt_7` |
+| `check-views-fails` | pin capacitance case: the check failed on the rise arc (-5.6 ps), the expected fall-arc line did not appear | failing-input runs in `release_attempt_7` |
+| `analyses-fails` | IR case: needs sign-off's IR report, which this database did not give | failing-input runs in `release_attempt_7` |
 | `release_mutants` | 18 of 20 control mutants caught by the testbench alone (20 of 20 with the white-box bench) | sign-off `mutants` |
 
 ## Building and testing
