@@ -298,6 +298,9 @@ sign-off command, the project's own scripts and the Murphi models.
        on at ``5b12e6e``): zero router violations after 23 iterations (2 h 8 min), no antenna violation,
        and sign-off's routing, grid, LVS, DRC and IR checks pass. ``release_attempt_9`` (``92c83de``): zero
        router violations after 22 iterations (2 h 25 min), no antenna violation, and the same checks pass.
+       ``release_attempt_10`` (``49bc2f1``), whose global route stage repaired the test controls' nets and
+       added 313 buffers to the scan enable's tree: 101 violations after 22 iterations
+       (4 h 37 min) when the session ended, unfinished.
    * - C8
      - Two control mutants survived because no port shows them: a way enabled beside the addressed one in a
        raw access, and reset not reaching the register file's unit gate.

@@ -324,3 +324,5 @@ Known limits
 - The SRAM macros have typical-only views. Every path through an SRAM is timed with a 10 % derate at every
   corner, and its figures, like the SRAM power, are estimates. The Liberty models inherit this.
 - Timing in the views is that of ``release_attempt_9``'s database, and will change with the next release run.
+  The release run of commit ``49bc2f1`` (``release_attempt_10``), with the fixes for the three misses above,
+  stopped in detailed routing unfinished and gave no database.

@@ -16,8 +16,12 @@ the whole sign-off run on its filled database ended with SIGNOFF FAIL: 25 checks
 (electrical, slack and clocks, each by the figure below). The RTL is frozen as of commit ``e3ff5bb``; the
 changes since each name their reason. Every figure below is that run's.
 
-Main has three flow changes since that commit, one for each failure, judged on that run's databases but not
-yet in a release run (commits ``0700270``, ``9905dd5`` and ``3c26a1c``; see *Open items*).
+Main has three flow changes since that commit, one for each failure, judged on that run's databases
+(commits ``0700270``, ``9905dd5`` and ``3c26a1c``; see *Open items*). The release run of main with them,
+``release_attempt_10`` (commit ``49bc2f1``, from a clean clone, started 12:56 UTC), did not finish: its
+detailed routing stood at 101 violations after 22 iterations (4 h 37 min) when the session
+ended, slowed by the 313 buffers that the test controls' repair added to the scan enable's tree at the
+global route stage. No figure in these notes comes from it.
 
 What passes
 -----------
@@ -81,7 +85,8 @@ Known weaknesses
 ----------------
 
 - Slew at SS, setup at SS and the clock-pin slew at TT miss by the figures above. The flow on main differs
-  from the release run's in the ECO and in the tree and global route stages' repairs.
+  from the release run's in the ECO and in the tree and global route stages' repairs, and the latter
+  slowed detailed routing in ``release_attempt_10`` until it did not finish within the session.
 - Hold at FF is met by 2.5 ps on a scan link, and the core clock's port skew by 1.3 ps.
 - 423 cells of the routed database are of the kit's SRAM threshold flavour, swapped in by the ECO for hold.
   They use the kit's own Liberty, LEF and GDS of that flavour; the netlist and views name them as such.

@@ -26,15 +26,20 @@ fail: electrical (slew at SS on 83 pins of the scan enable's tree, worst 0.3997 
 6 of 8,482 pins). Each stands in `signoff/pending` with its cause. Every own check passes on that database,
 and each fails on its bad input. Every figure below is that run's unless a row says otherwise.
 
-Main has moved on since in three flow changes, each judged on `release_attempt_9`'s databases but not yet
-in a release run: the ECO's setup swaps aim 2 ps past zero (`0700270`; sign-off's slack check then passes on
-that routed database, setup +2.17 ps, trial `eco_setup_margin`); the tree and global route stages repair
-the test controls' nets too (`9905dd5`; no pin over the slew limit at that stage, against 4,694, trial
-`test_nets_grt`); and an ECO session gives clock leaves near the clock-pin slew limit a faster flavour
-(`3c26a1c`; with main's whole ECO on that routed database sign-off's clocks check passes, 58.11 ps, trial
-`eco_clock_signoff`). The earlier release run `release_attempt_8` (`8929382`, continued from its
-ECO stage at `5b12e6e`) failed electrical alone, on one 121-pin net that the fanout limit of `6df2313` has
-since split.
+Main has moved on since in three flow changes, each judged on `release_attempt_9`'s databases: the ECO's
+setup swaps aim 2 ps past zero (`0700270`; sign-off's slack check then passes on that routed database,
+setup +2.17 ps, trial `eco_setup_margin`); the tree and global route stages repair the test controls' nets
+too (`9905dd5`; no pin over the slew limit at that stage, against 4,694, trial `test_nets_grt`); and an ECO
+session gives clock leaves near the clock-pin slew limit a faster flavour (`3c26a1c`; with main's whole ECO
+on that routed database sign-off's clocks check passes, 58.11 ps, trial `eco_clock_signoff`). The release
+run of main with them, `release_attempt_10` (`49bc2f1`, from a clean clone, started 12:56 UTC), did not
+finish: its detailed routing stood at 101 violations after 22 iterations (4 h 37 min) when the
+session ended, where `release_attempt_9` had routed clean in 22 iterations. The global route stage's repair
+of the test controls' nets added 313 buffers to the scan enable's tree among the scan flops, and the router
+converges more slowly on them; that fix is to be rebuilt before the next release run (run record
+*Closure at the frozen outline*, section *The release run at 49bc2f1*). The earlier release run
+`release_attempt_8` (`8929382`, continued from its ECO stage at `5b12e6e`) failed electrical alone, on one
+121-pin net that the fanout limit of `6df2313` has since split.
 The RTL froze at commit `e3ff5bb`; the changes since each name their reason. The closure is recorded in the run record *Closure at the frozen outline*.
 
 ## Targets and results
@@ -101,16 +106,17 @@ Open:
 - Slew at SS on `release_attempt_9`: 83 pins on six nets of the scan enable's tree, behind BUFx2 fanout
   buffers already at SLVT, worst 0.3997 ns against 0.32 ns. The tree and global route stages repaired with
   the test controls at their functional constants, which `repair_design` passes over; they now release
-  them (`9905dd5`, judged at global routing: no pin over on the stage's estimates, against 4,694). Its
-  detailed routing (trial `test_nets_route`) stood at 181 violations after 15 iterations, where
-  `release_attempt_9` had 88, when the session ended; it was not finished.
+  them (`9905dd5`, judged at global routing: no pin over on the stage's estimates, against 4,694). In
+  `release_attempt_10` that stage's repairs added 313 buffers to the tree, and detailed routing stood at
+  101 violations after 22 iterations when the session ended, unfinished.
 - Setup at SS on `release_attempt_9`: -0.098 ps on one endpoint, where the ECO stopped at +0.44 ps on its
   own extraction. The ECO now aims 2 ps past zero (`0700270`), which passed sign-off's slack check on that
   routed database (trial `eco_setup_margin`, +2.17 ps).
 - Clock-pin slew at TT on `release_attempt_9`: 61.46 ps on 6 pins of two leaves. The ECO's clock session
   (`3c26a1c`) takes such leaves to a faster flavour; with main's whole ECO on that routed database, sign-off's
   clocks check passes at 58.11 ps and its slack check at +2.17 ps (trial `eco_clock_signoff`).
-- No release run of main has been made with these three changes.
+- No release run of main with these three changes has finished (`release_attempt_10` stopped in detailed
+  routing), and release 1.0 is not declared.
 - Hold at FF is met by 2.5 ps on a scan link (1.1 ps on `release_attempt_8`), and the core clock's port
   skew by 1.3 ps (61.2 ps against 62.5 ps at SS).
 - The register file's 64 clock gates sit at one spot (their sinks' centres coincide); detailed routing
@@ -130,7 +136,9 @@ the project's own as rows of their own (there is no `tb/pending`):
 | `ppe:clocks` | clock-pin slew 61.46 ps at TT on 6 pins | sign-off `clocks` in `release_attempt_9` |
 | `release_mutants` | 18 of 20 control mutants caught by the testbench alone (20 of 20 with the white-box bench) | sign-off `mutants` |
 
-The rows for electrical, slack and clocks were added after the run, which judged those checks without them.
+The rows for electrical, slack and clocks were added after `release_attempt_9`, which judged those checks
+without them; they were taken out for `release_attempt_10` and stand again, since that run did not reach
+sign-off.
 
 ## Building and testing
 
@@ -142,8 +150,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 mutants and coverage checks, the model's tests, the unit benches and the testbench's failing cases, the flow
 through global placement with its checks, `signoff run --early` on the placed database, and the floorplan
 and scan check with its failing case. A clean
-clone with `HOME` unset ran `.ci/run` in 1,152 s at the lowest priority, beside two layout runs (commit
-`7d66ae1`).
+clone with `HOME` unset ran `.ci/run` in 802 s at the lowest priority, beside a detailed routing run (commit
+`49bc2f1`).
 
 The white-box bench (`tb/ppe_whitebox_tb.sv`) runs the testbench with monitors bound to the directory
 macros and to every clock gate cell, so they are found in the RTL and in the flattened netlist of the
