@@ -299,8 +299,8 @@ sign-off command, the project's own scripts and the Murphi models.
        and sign-off's routing, grid, LVS, DRC and IR checks pass. ``release_attempt_9`` (``92c83de``): zero
        router violations after 22 iterations (2 h 25 min), no antenna violation, and the same checks pass.
        ``release_attempt_10`` (``49bc2f1``), whose global route stage repaired the test controls' nets and
-       added 313 buffers to the scan enable's tree: 101 violations after 22 iterations
-       (4 h 37 min) when the session ended, unfinished.
+       added 313 buffers to the scan enable's tree: zero router violations after 33 iterations (4 h 59 min),
+       no antenna violation; the run was ended before sign-off.
    * - C8
      - Two control mutants survived because no port shows them: a way enabled beside the addressed one in a
        raw access, and reset not reaching the register file's unit gate.

@@ -325,4 +325,4 @@ Known limits
   corner, and its figures, like the SRAM power, are estimates. The Liberty models inherit this.
 - Timing in the views is that of ``release_attempt_9``'s database, and will change with the next release run.
   The release run of commit ``49bc2f1`` (``release_attempt_10``), with the fixes for the three misses above,
-  stopped in detailed routing unfinished and gave no database.
+  was ended after detailed routing, before sign-off, and gave no final database.

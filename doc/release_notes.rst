@@ -18,10 +18,10 @@ changes since each name their reason. Every figure below is that run's.
 
 Main has three flow changes since that commit, one for each failure, judged on that run's databases
 (commits ``0700270``, ``9905dd5`` and ``3c26a1c``; see *Open items*). The release run of main with them,
-``release_attempt_10`` (commit ``49bc2f1``, from a clean clone, started 12:56 UTC), did not finish: its
-detailed routing stood at 101 violations after 22 iterations (4 h 37 min) when the session
-ended, slowed by the 313 buffers that the test controls' repair added to the scan enable's tree at the
-global route stage. No figure in these notes comes from it.
+``release_attempt_10`` (commit ``49bc2f1``, from a clean clone, started 12:56 UTC), routed to zero
+router violations in 33 iterations (4 h 59 min, against 22 and 2 h 25 min on ``release_attempt_9``), slowed
+by the 313 buffers that the test controls' repair added to the scan enable's tree at the global route
+stage, and was ended after detailed routing, before sign-off. No figure in these notes comes from it.
 
 What passes
 -----------
@@ -86,7 +86,7 @@ Known weaknesses
 
 - Slew at SS, setup at SS and the clock-pin slew at TT miss by the figures above. The flow on main differs
   from the release run's in the ECO and in the tree and global route stages' repairs, and the latter
-  slowed detailed routing in ``release_attempt_10`` until it did not finish within the session.
+  slowed detailed routing in ``release_attempt_10`` (33 iterations, 4 h 59 min).
 - Hold at FF is met by 2.5 ps on a scan link, and the core clock's port skew by 1.3 ps.
 - 423 cells of the routed database are of the kit's SRAM threshold flavour, swapped in by the ECO for hold.
   They use the kit's own Liberty, LEF and GDS of that flavour; the netlist and views name them as such.

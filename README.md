@@ -32,12 +32,12 @@ setup +2.17 ps, trial `eco_setup_margin`); the tree and global route stages repa
 too (`9905dd5`; no pin over the slew limit at that stage, against 4,694, trial `test_nets_grt`); and an ECO
 session gives clock leaves near the clock-pin slew limit a faster flavour (`3c26a1c`; with main's whole ECO
 on that routed database sign-off's clocks check passes, 58.11 ps, trial `eco_clock_signoff`). The release
-run of main with them, `release_attempt_10` (`49bc2f1`, from a clean clone, started 12:56 UTC), did not
-finish: its detailed routing stood at 101 violations after 22 iterations (4 h 37 min) when the
-session ended, where `release_attempt_9` had routed clean in 22 iterations. The global route stage's repair
-of the test controls' nets added 313 buffers to the scan enable's tree among the scan flops, and the router
-converges more slowly on them; that fix is to be rebuilt before the next release run (run record
-*Closure at the frozen outline*, section *The release run at 49bc2f1*). The earlier release run
+run of main with them, `release_attempt_10` (`49bc2f1`, from a clean clone, started 12:56 UTC), routed to
+zero router violations in 33 iterations (4 h 59 min, no antenna violation), where `release_attempt_9` took 22
+(2 h 25 min): the global route stage's repair of the test controls' nets added 313 buffers to the scan
+enable's tree among the scan flops, and the router converged more slowly on them (run record *Closure at
+the frozen outline*, section *The release run at 49bc2f1*). The session's stop ended the run after detailed routing,
+before sign-off, so it has no verdict yet. The earlier release run
 `release_attempt_8` (`8929382`, continued from its ECO stage at `5b12e6e`) failed electrical alone, on one
 121-pin net that the fanout limit of `6df2313` has since split.
 The RTL froze at commit `e3ff5bb`; the changes since each name their reason. The closure is recorded in the run record *Closure at the frozen outline*.
@@ -107,16 +107,16 @@ Open:
   buffers already at SLVT, worst 0.3997 ns against 0.32 ns. The tree and global route stages repaired with
   the test controls at their functional constants, which `repair_design` passes over; they now release
   them (`9905dd5`, judged at global routing: no pin over on the stage's estimates, against 4,694). In
-  `release_attempt_10` that stage's repairs added 313 buffers to the tree, and detailed routing stood at
-  101 violations after 22 iterations when the session ended, unfinished.
+  `release_attempt_10` that stage's repairs added 313 buffers to the tree, and detailed routing took 33
+  iterations (4 h 59 min) to zero violations, against 22 (2 h 25 min) on `release_attempt_9`.
 - Setup at SS on `release_attempt_9`: -0.098 ps on one endpoint, where the ECO stopped at +0.44 ps on its
   own extraction. The ECO now aims 2 ps past zero (`0700270`), which passed sign-off's slack check on that
   routed database (trial `eco_setup_margin`, +2.17 ps).
 - Clock-pin slew at TT on `release_attempt_9`: 61.46 ps on 6 pins of two leaves. The ECO's clock session
   (`3c26a1c`) takes such leaves to a faster flavour; with main's whole ECO on that routed database, sign-off's
   clocks check passes at 58.11 ps and its slack check at +2.17 ps (trial `eco_clock_signoff`).
-- No release run of main with these three changes has finished (`release_attempt_10` stopped in detailed
-  routing), and release 1.0 is not declared.
+- No release run of main with these three changes has reached sign-off (`release_attempt_10` was ended
+  after detailed routing), and release 1.0 is not declared.
 - Hold at FF is met by 2.5 ps on a scan link (1.1 ps on `release_attempt_8`), and the core clock's port
   skew by 1.3 ps (61.2 ps against 62.5 ps at SS).
 - The register file's 64 clock gates sit at one spot (their sinks' centres coincide); detailed routing
