@@ -238,7 +238,7 @@ sign-off command, the project's own scripts and the Murphi models.
        feeds its M9 straps at five points along their run under the pad.
      - sign-off IR run and its drop map; placed-database estimate 4.28 and 4.81 % before, 0.93 and 1.07 %
        after; sign-off on the closure's routed database 2.00 % VDD and 2.15 % VSS (``release_attempt_4``),
-       1.95 % VDD and 2.11 % VSS on ``release_attempt_8``, 1.90 % VDD and 2.07 % VSS on ``release_attempt_9``
+       1.95 % VDD and 2.11 % VSS on ``release_attempt_8``, 1.90 % VDD and 2.07 % VSS on ``release_attempt_9``, 1.91 % VDD and 2.08 % VSS on ``release_attempt_10``
    * - C4
      - 6,619 hold buffers, 13 % of the instances. The inbound queue's write data took 999 of them, and
        random ``in_header`` data toggled them in every idle cycle (0.353 of the idle 1.030 mW). 2,354 served
@@ -264,7 +264,9 @@ sign-off command, the project's own scripts and the Murphi models.
        from -7.50 to +1.57 ps on the ECO's extraction, and sign-off's slack check passes at every corner in
        both modes (hold +10.5 ps SS, +10.1 ps TT, +1.1 ps FF). On ``release_attempt_9`` (``92c83de``) 423
        swaps took hold from -13.82 to +2.67 ps, and sign-off's hold passes at every corner in both modes
-       (+12.8 ps SS, +9.9 ps TT, +2.5 ps FF).
+       (+12.8 ps SS, +9.9 ps TT, +2.5 ps FF). On ``release_attempt_10`` (``49bc2f1``, release 1.0) 299
+       swaps took hold from -7.85 to +5.00 ps, and sign-off's hold passes at every corner in both modes
+       (+7.6 ps SS, +9.9 ps TT, +1.3 ps FF).
      - ``make hold-report``, ``make power-breakdown``, ``make lockstep``, hold buffer count after the tree;
        ``closure_gates_grt``
    * - C5
@@ -300,7 +302,7 @@ sign-off command, the project's own scripts and the Murphi models.
        router violations after 22 iterations (2 h 25 min), no antenna violation, and the same checks pass.
        ``release_attempt_10`` (``49bc2f1``), whose global route stage repaired the test controls' nets and
        added 313 buffers to the scan enable's tree: zero router violations after 33 iterations (4 h 59 min),
-       no antenna violation; the run was ended before sign-off.
+       no antenna violation, and every sign-off check passes (SIGNOFF PASS).
    * - C8
      - Two control mutants survived because no port shows them: a way enabled beside the addressed one in a
        raw access, and reset not reaching the register file's unit gate.

@@ -8,9 +8,9 @@ takes message headers on its north edge and sends headers on its south edge, bot
 
 The port behaviour, header formats and ordering rules are in the note *Planet-PPE interface*. The floorplan
 and budgets behind these figures are derived in *Planet-PPE design specification*. Measured figures come from
-the release run ``release_attempt_9`` (``make signoff`` from a clean clone of commit ``92c83de``) and the
-whole sign-off run on its filled database, unless a row names another run.
-That run did not sign the block off (see *Known limits*).
+the release run ``release_attempt_10`` of release 1.0 (``make signoff`` from a clean clone of commit
+``49bc2f1``) and the whole sign-off run on its filled database, which ended SIGNOFF PASS, unless a row names
+another run.
 
 Outline
 -------
@@ -119,18 +119,18 @@ Clock           Frequency   Notes
 ==============  ==========  ============================================================================
 
 The chip's clock tree must allow for the block's insertion delay, which is the mean register arrival from
-the clock pin in the whole sign-off run of ``release_attempt_9``, given by the register nearest the mean
+the clock pin in the whole sign-off run of ``release_attempt_10``, given by the register nearest the mean
 (both modes give the same figures):
 
 ==============  ==========  ==========  ==========
 Clock           SS          TT          FF
 ==============  ==========  ==========  ==========
-``core_clk``    463.5 ps    330.6 ps    255.9 ps
-``fabric_clk``  222.9 ps    158.8 ps    122.4 ps
+``core_clk``    464.8 ps    331.7 ps    256.8 ps
+``fabric_clk``  222.3 ps    158.2 ps    121.8 ps
 ==============  ==========  ==========  ==========
 
-At SS the core registers spread from 413.6 to 524.8 ps and the ring flops from 216.7 to 228.6 ps
-(``make check-layout`` on the same database). The skew between the core clock's port registers is 61.2 ps at
+At SS the core registers spread from 414.1 to 518.7 ps and the ring flops from 217.7 to 225.5 ps
+(``make check-layout`` on the same database). The skew between the core clock's port registers is 51.7 ps at
 SS, against 62.5 ps allowed.
 
 Ring segment
@@ -256,16 +256,16 @@ macro's enable duty in the workload, so it is an estimate.
 ===============================================  =================  ====================  =========================
 Figure                                           Target             Measured              Run
 ===============================================  =================  ====================  =========================
-Full-load power                                  none               17.981 mW             sign-off ``power``
-SRAMs at full load, duty-weighted                none               6.366 mW              sign-off ``power``
-Leakage                                          0.3 mW (budget)    0.315 mW              sign-off ``power``
-Idle core-clock cell power                       at most 15 %       13.3 % (0.780 of      ``make power-ratio``
-                                                                    5.851 mW)
-Quarter-load core-clock cell power               at most 40 %       38.0 % (2.221 mW)     ``make power-ratio``
+Full-load power                                  none               18.011 mW             sign-off ``power``
+SRAMs at full load, duty-weighted                none               6.312 mW              sign-off ``power``
+Leakage                                          0.3 mW (budget)    0.323 mW              sign-off ``power``
+Idle core-clock cell power                       at most 15 %       13.4 % (0.788 of      ``make power-ratio``
+                                                                    5.872 mW)
+Quarter-load core-clock cell power               at most 40 %       38.0 % (2.232 mW)     ``make power-ratio``
 SRAMs enabled in an idle cycle                   none               none in 8,000         ``make sram-idle``
                                                                     idle cycles
-Static IR drop at full load                      at most 2.4 %      2.07 % VSS,           sign-off ``ir``
-                                                                    1.90 % VDD
+Static IR drop at full load                      at most 2.4 %      2.08 % VSS,           sign-off ``ir``
+                                                                    1.91 % VDD
 SLVT share of instances                          at most 25 %       3.2 %                 ``make check-layout``
 ===============================================  =================  ====================  =========================
 
@@ -301,8 +301,8 @@ The timing models carry nominal delays. They are written without the SDC's drivi
 since the model writer counts a driving cell into every arc and adds each table load to the load already on
 the port. They leave out the 5 % OCV derate, the SRAMs' 10 % derate and the clock uncertainty, which the chip
 applies. ``make check-views`` compares 4,044 arc values a corner (setup and hold of the inputs, clock-to-output
-at 10 fF) with OpenSTA on the database at that corner, and every one agrees within 1.7 ps (1.66 ps at SS,
-1.59 ps at TT, 1.53 ps at FF on ``release_attempt_9``). The resets are timed
+at 10 fF) with OpenSTA on the database at that corner, and every one agrees within 1.7 ps (1.68 ps at SS,
+1.60 ps at TT, 1.55 ps at FF on ``release_attempt_10``). The resets are timed
 by a maximum delay alone, so their arcs are not compared.
 
 The clock-to-output tables are indexed by the net's total capacitance, and each output pin carries the
@@ -315,14 +315,10 @@ views and the output pin's capacitance*, on an earlier database).
 Known limits
 ------------
 
-- The block is not signed off. On ``release_attempt_9``'s database 83 loads of the scan enable's tree
-  exceed the slew limit at SS (up to 0.3997 ns against 0.32 ns), one endpoint misses setup at SS by 0.098 ps,
-  and 6 clock pins exceed 60 ps of slew at TT (up to 61.46 ps); every other sign-off check passes, hold at FF
-  by 2.5 ps. 423 cells are of the kit's SRAM threshold flavour, swapped in after routing for hold; the
-  netlist, GDS and views name them with the kit's own cells. The release notes list every open item with its
-  figure.
+- The block is signed off at release 1.0 with small margins: setup at SS by 3.06 ps and hold at FF by
+  1.3 ps (a scan link). 299 cells are of the kit's SRAM threshold flavour, swapped in after routing for hold;
+  the netlist, GDS and views name them with the kit's own cells. The release notes list every open item
+  with its figure.
 - The SRAM macros have typical-only views. Every path through an SRAM is timed with a 10 % derate at every
   corner, and its figures, like the SRAM power, are estimates. The Liberty models inherit this.
-- Timing in the views is that of ``release_attempt_9``'s database, and will change with the next release run.
-  The release run of commit ``49bc2f1`` (``release_attempt_10``), with the fixes for the three misses above,
-  was ended after detailed routing, before sign-off, and gave no final database.
+- Timing in the views is that of ``release_attempt_10``'s database.

@@ -1,5 +1,5 @@
-Planet-PPE release 1.0 notes (draft)
-====================================
+Planet-PPE release 1.0 notes
+============================
 
 Planet-PPE is the flat ASAP7 block ``ppe``, one of the four home-address coherence engines of the node
 controller, at 800 MHz on ``core_clk`` with a 528-bit ring segment on ``fabric_clk`` at 1.0 GHz, six hardware
@@ -9,33 +9,29 @@ routed database named below. How to connect the block is in *Planet-PPE integrat
 Status
 ------
 
-The block is **not signed off**, and 1.0 is not declared. The newest release run is ``release_attempt_9``:
-``make signoff`` from a clean clone of commit ``92c83de`` with an empty build folder, at eight threads
-(detailed routing at twelve), in one run of 4 h 28 min. Its routed database has zero router violations, and
-the whole sign-off run on its filled database ended with SIGNOFF FAIL: 25 checks passed and three failed
-(electrical, slack and clocks, each by the figure below). The RTL is frozen as of commit ``e3ff5bb``; the
-changes since each name their reason. Every figure below is that run's.
-
-Main has three flow changes since that commit, one for each failure, judged on that run's databases
-(commits ``0700270``, ``9905dd5`` and ``3c26a1c``; see *Open items*). The release run of main with them,
-``release_attempt_10`` (commit ``49bc2f1``, from a clean clone, started 12:56 UTC), routed to zero
-router violations in 33 iterations (4 h 59 min, against 22 and 2 h 25 min on ``release_attempt_9``), slowed
-by the 313 buffers that the test controls' repair added to the scan enable's tree at the global route
-stage, and was ended after detailed routing, before sign-off. No figure in these notes comes from it.
+Release 1.0 is commit ``49bc2f1``, and it is **signed off**. Its release run is ``release_attempt_10``:
+``make signoff`` from a clean clone of that commit with an empty build folder, at eight threads (detailed
+routing at twelve), in one run of 6 h 46 min (12:56 to 19:42 UTC). Its routed database has zero router
+violations after 33 iterations and no antenna violation, and the whole sign-off run on its filled database
+ended with SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge. The RTL is frozen as of commit ``e3ff5bb``; the changes since each name their reason.
+Every figure below is that run's.
 
 What passes
 -----------
 
-In the whole sign-off run on that database these checks pass:
+In the whole sign-off run on that database every check passes:
 
 - function: lock, design, bench (8.000 cycles per message at six contexts), coverage (100 % of lines and
   of branches by the design's own bench), mutants (100 % of all, 90 % of control mutants by the design's
   own bench), gatesim
 - logic: size, equiv and rtl (functional mode only), structure, crossings
-- layout: placement, macros, routing, grid, lvs, drc, ir (1.90 % VDD, 2.07 % VSS), power (17.981 mW at
+- layout: placement, macros, routing, grid, lvs, drc, ir (1.91 % VDD, 2.08 % VSS), power (18.011 mW at
   full load)
-- timing: corners, parasitics, sdc, constrained, exceptions; slack passes everywhere but setup at SS (hold
-  +2.5 ps at FF, both modes), clocks everywhere but the clock-pin slew at TT (port skew 61.2 ps at SS)
+- timing: corners, parasitics, sdc, constrained, exceptions, electrical (no pin over the slew or
+  capacitance limits; worst slew 0.3091 ns at SS against 0.32 ns), slack (setup +3.06 ps at SS, hold
+  +1.3 ps at FF, both modes), clocks (clock-pin slew 58.17 ps at TT against 60 ps, core port skew 51.7 ps at
+  SS against 62.5 ps)
 - goals
 
 Frozen, antenna, rebuilt, levels, faults and record had nothing to judge (ASAP7 has no antenna rules; the
@@ -43,17 +39,16 @@ run recorded its figures in ``runs/signoff.csv`` instead of comparing them).
 
 The project's own checks pass on the same database: every one of the 16 scan chains shifts through the final
 netlist, no control output is unknown after reset in four-state simulation, no SRAM is enabled in 8,000 idle
-cycles, the idle and quarter-load core-clock cell power are 13.3 % and 38.0 % of full load at SS, the SLVT
-share is 3.2 %, the utilization after global placement is 53.0 % (56.1 % final), the views' own checks pass,
-and the analyses give power at SS, TT and FF and IR drop of 2.37 % VDD and 2.59 % VSS at 1.25 times full
+cycles, the idle and quarter-load core-clock cell power are 13.4 % and 38.0 % of full load at SS, the SLVT
+share is 3.2 %, the utilization after global placement is 53.0 % (56.5 % final), the views' own checks pass,
+and the analyses give power at SS, TT and FF and IR drop of 2.38 % VDD and 2.60 % VSS at 1.25 times full
 load (``make scan-sim``, ``reset-sim``, ``sram-idle``, ``power-ratio``, ``check-layout``, ``check-views``,
 ``analyses``). Every failing-input run fails on its bad input as expected.
 
 Open items
 ----------
 
-Each row stands in the sign-off pending list with the figure of the whole sign-off run. The electrical, slack
-and clocks rows were added after the run, which failed on them.
+One row stands in the sign-off pending list, the project's own:
 
 .. list-table::
    :header-rows: 1
@@ -62,20 +57,6 @@ and clocks rows were added after the run, which failed on them.
    * - Item
      - Figure
      - Reason
-   * - electrical
-     - 83 pins over the Liberty slew limit at SS, worst ``gate_scan_enable_1216765/A`` at 0.3997 ns against
-       0.32 ns, all loads of six nets of the scan enable's tree; none at TT or FF
-     - the nets' drivers are BUFx2 fanout buffers already at SLVT; the tree and global route stages repaired
-       with the test controls at their functional constants and passed over the tree; they now release
-       them (commit ``9905dd5``, judged at global routing only)
-   * - slack
-     - setup -0.098 ps at SS on one endpoint (``in_valid`` to the inbound queue's write data)
-     - the ECO aimed at zero and stopped at +0.44 ps on its own extraction; it now aims 2 ps past zero
-       (commit ``0700270``), which passed sign-off's slack check on the same routed database
-   * - clocks
-     - clock-pin slew 61.46 ps at TT against 60 ps on 6 of 8,482 pins, on two leaves
-     - the ECO now takes clock leaves near the limit to a faster flavour (commit ``3c26a1c``); with it,
-       sign-off's clocks check passes on the same routed database at 58.11 ps
    * - release_mutants
      - 18 of 20 control mutants caught by the testbench alone
      - the other two change nothing at the ports and are caught only by the white-box bench, which a release
@@ -84,16 +65,15 @@ and clocks rows were added after the run, which failed on them.
 Known weaknesses
 ----------------
 
-- Slew at SS, setup at SS and the clock-pin slew at TT miss by the figures above. The flow on main differs
-  from the release run's in the ECO and in the tree and global route stages' repairs, and the latter
-  slowed detailed routing in ``release_attempt_10`` (33 iterations, 4 h 59 min).
-- Hold at FF is met by 2.5 ps on a scan link, and the core clock's port skew by 1.3 ps.
-- 423 cells of the routed database are of the kit's SRAM threshold flavour, swapped in by the ECO for hold.
+- Setup at SS is met by 3.06 ps and hold at FF by 1.3 ps on a scan link in the register file.
+- The test controls' repair at the global route stage added 313 buffers to the scan enable's tree, and
+  detailed routing took 33 iterations (4 h 59 min) where the release run before took 22 (2 h 25 min).
+- 299 cells of the routed database are of the kit's SRAM threshold flavour, swapped in by the ECO for hold.
   They use the kit's own Liberty, LEF and GDS of that flavour; the netlist and views name them as such.
 - The SRAM macros have typical-only views, so every SRAM path is timed with a 10 % derate at every corner.
-  SRAM timing, SRAM power (6.37 mW of the 17.98 mW at full load) and the Liberty models of the block that
+  SRAM timing, SRAM power (6.312 mW of the 18.01 mW at full load) and the Liberty models of the block that
   inherit them are estimates.
-- The core tree's mean insertion is 463.5 ps at SS, above the 300 to 350 ps that the port budgets were derived
+- The core tree's mean insertion is 464.8 ps at SS, above the 300 to 350 ps that the port budgets were derived
   for, which costs each port path about 6 to 7 ps more of derate.
 - Two control mutants survive because no port shows them: an SRAM enable of an unaddressed way during a raw
   access, and reset reaching the register file's unit gate, behind which no flop is reset.
@@ -106,8 +86,8 @@ Known weaknesses
   without it and are held to OpenSTA within 5 ps. The resets' arcs are timed by a maximum delay alone and are
   not compared.
 - Each model's output pin carries the block's own load on that net, 3.9 fF on ``in_ready``, whose port
-  buffer sits about 14 um from the pin. A timer that does not count an output pin's capacitance into the
+  buffer sits about 14 um from the pin (figures of ``release_attempt_9``'s views). A timer that does not count an output pin's capacitance into the
   net's load reads ``in_ready`` up to 14.1 ps early at SS.
 - The pin capacitance case of the views' failing-input run missed on ``release_attempt_7``'s database, where
-  its expected fall-arc line did not appear, and passed on ``release_attempt_8``'s and ``release_attempt_9``'s: whether it fails as
+  its expected fall-arc line did not appear, and passed on ``release_attempt_8``'s, ``release_attempt_9``'s and ``release_attempt_10``'s: whether it fails as
   written depends on how far the changed capacitance moves each arc on the database at hand.

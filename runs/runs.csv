@@ -89,7 +89,7 @@ eco_setup_margin,0700270,eco,2.17,n/a,n/a,2.53,n/a,n/a,n/a,n/a,n/a,trial: ECO an
 eco_clock,3c26a1c,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: the ECO's clock session alone on release_attempt_9's routed database and swap list at four threads; 7 clock pins within 3 % of 60 ps at TT on the ECO's extraction (60.55 ps at execute.regfile.entry[142]); round 1 two leaf drivers BUFx12f RVT to LVT; round 2 LVT to SLVT; sinks' setup and hold rose (hold 5.78 to 16.12 ps and 5.20 to 10.71 ps); no pin left within the margin; the hold and slew session with the list code moved to flow/eco_list.tcl gave release_attempt_9's list line for line
 eco_clock_signoff,3c26a1c,eco,2.17,n/a,n/a,2.53,n/a,n/a,n/a,n/a,n/a,"trial: ECO stage of 3c26a1c (setup margin 2 ps; hold and slew; clock leaves) and final stage on release_attempt_9's routed database at four threads; 43 setup swaps; 423 hold swaps; 77 slew drivers; 2 clock leaves RVT to SLVT in two rounds; 540 swaps applied with every wire kept; signoff run --only parasitics electrical slack clocks: slack PASS (setup +2.17 ps; hold +2.53 ps); clocks PASS 16 of 16 (clock-pin slew 58.109 ps at TT; 0 of 8482 pins over; core port skew 61.2 ps at SS); electrical FAIL as on release_attempt_9 (83 pins at SS)"
 test_nets_route,9905dd5,route,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a,trial: detailed routing at 12 threads of trial test_nets_grt's database (started 09:59 UTC); not finished: stopped with the session after 15 iterations (2 h 41 min) at 181 violations; 48415 21749 20278 5080 2147 1286 944 692 564 452 328 250 214 200 181 (release_attempt_9 had 88 after 15 iterations and converged in 22); no ECO or sign-off of it
-release_attempt_10,49bc2f1,route,6.68,n/a,n/a,3.04,0,0,52272,n/a,n/a,make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record from a clean clone of 49bc2f1 with an empty build folder (started 12:56 UTC); synthesis to placement as release_attempt_9 (47142 instances placed); tree stage clock arrivals as release_attempt_9 (SRAM clock mean register arrival 488.5 ps); its test-net repair 15 buffers on 6 nets; global route stage as trial test_nets_grt (setup +6.68 ps; hold +3.04 ps; no overflow; 546 buffers on 272 nets; no pin over the slew limit on its estimates; worst 270.61 ps); detailed routing at 12 threads from 13:28 UTC 48415 21749 20278 5080 2147 1286 944 692 564 452 328 250 214 200 181 170 157 228 207 137 125 101 89 80 22 23 19 19 1 1 1 1 0 violations (33 iterations; 4 h 59 min; 664265 um; 784596 vias; peak 25.2 GB; no antenna violation); ended after detailed routing by the session's stop; no sign-off
+release_attempt_10,49bc2f1,signoff,3.06,0.0,n/a,1.27,0,0,47879,56.5,7519.9,make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record from a clean clone of 49bc2f1 with an empty build folder in one run (12:56 to 19:42 UTC); synthesis to placement as release_attempt_9 (47142 instances placed); tree stage clock arrivals as release_attempt_9; its test-net repair 15 buffers on 6 nets; global route stage setup +6.68 ps and hold +3.04 ps; no overflow; 546 buffers on 272 nets; scan enable tree 617 buffers (289 on release_attempt_9); detailed routing at 12 threads 13:28 to 18:28 UTC 48415 21749 20278 5080 2147 1286 944 692 564 452 328 250 214 200 181 170 157 228 207 137 125 101 89 80 22 23 19 19 1 1 1 1 0 violations (33 iterations; 4 h 59 min; 664265 um; 784596 vias; peak 25.2 GB; no antenna violation); ECO -93.89 ps setup and -7.85 ps hold before; 51 setup swaps (+3.06 ps); 299 hold swaps to SRAM (+5.00 ps); 15 slew drivers (32 pins within 3 % of the limit); 1 clock leaf RVT to LVT; 360 swaps applied with every wire kept; sign-off: SIGNOFF PASS 28 passed (lock size placement design structure lvs equiv bench electrical parasitics slack corners grid crossings coverage power rtl macros ir gatesim drc routing mutants exceptions constrained clocks sdc goals); setup +3.06 ps SS +198.6 TT +293.4 FF; hold +7.6 ps SS +9.9 TT +1.3 FF; worst slew 0.3091 ns SS; clock-pin slew 58.17 ps TT; port skew 51.7 ps core SS; IR 1.91 % VDD 2.08 % VSS; power 18.011 mW; own checks PASS scan-sim (16 of 16) reset-sim sram-idle power-ratio (idle 13.4 %; quarter 38.0 %) check-layout (47879 instances; SLVT 3.2 %; SRAM flavour 299; 53.0 % after global placement; 56.5 % final) check-views (arcs within 1.68 ps) analyses (IR 2.38 % VDD and 2.60 % VSS at 1.25 x); every failing-input run failed as expected
 scan_tree,49bc2f1,grt,n/a,n/a,n/a,n/a,n/a,n/a,52272,n/a,n/a,trial script: buffers and inverters forward from scan_en on each stage's database; release_attempt_9 271 placed 289 tree 289 global route (51941 instances); release_attempt_10 271 placed 304 tree 617 global route (52272 instances); 313 of the 331 extra cells are the global route stage's repairs of the scan enable's tree
 cts_test_margin,49bc2f1,grt,10.03,n/a,n/a,3.01,0,n/a,52340,n/a,n/a,trial: tree stage's repair of every net (controls released) with slew margin 20 % then global route stage as 49bc2f1 at four threads from release_attempt_10's placement; tree stage 194 slew violations 150 buffers on 69 nets 142 resized (49bc2f1: 6; 15; 2); global route stage 130 buffers on 59 nets and 316 on 162 (49bc2f1: 322 on 157 and 224 on 115); no overflow; scan enable tree 367 buffers after the tree and 576 after global route (49bc2f1: 304 and 617); no pin over the slew limit on the estimates (worst place12290/A 286.63 ps); 68 more instances than release_attempt_10 at that stage; not taken
 place_test_margin,49bc2f1,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: place stage's repair with slew margin 30 % at four threads from release_attempt_10's global placement; 51 slew violations; 1230 buffers on 255 nets and 198 resized; the tree stage then stopped on its own check (scan_out[7] is not driven from a flop); not taken
