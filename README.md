@@ -121,8 +121,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 mutants and coverage checks, the model's tests, the unit benches and the testbench's failing cases, the flow
 through global placement with its checks, `signoff run --early` on the placed database, and the floorplan
 and scan check with its failing case. A clean
-clone with `HOME` unset ran `.ci/run` in 802 s at the lowest priority, beside a detailed routing run (commit
-`49bc2f1`).
+clone with `HOME` unset ran `.ci/run` in 473 s (commit `68e8255`; 802 s on `49bc2f1`, at the lowest
+priority beside a detailed routing run).
 
 The white-box bench (`tb/ppe_whitebox_tb.sv`) runs the testbench with monitors bound to the directory
 macros and to every clock gate cell, so they are found in the RTL and in the flattened netlist of the
