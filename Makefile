@@ -17,8 +17,9 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_ASPECT DIE_WIDTH CORE_MARGIN SYNTH_TO_
   MICROCODE_PIN_CHANNEL MICROCODE_NORTH_GAP
 PLACE_SETTINGS = CORNERS PLACE_DENSITY_MARGIN GPL_PADDING DPL_PADDING TIMING_DRIVEN ROUTABILITY_DRIVEN \
   SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC
+SPARE_SETTINGS = SPARE_PITCH SPARE_REACH SPARE_CONTROL_REACH SPARE_EDGE_BAND SPARE_FOOTPRINT MACRO_HALO
 ROUTE_SETTINGS = MAX_ROUTING_LAYER ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS SETUP_MARGIN
-CTS_SETTINGS = CLOCK_WIRE_LAYER CLOCK_GATE_CELL SCAN_ENABLE_REACH SCAN_ENABLE_BUFFER CLOCK_LEAF_REACH CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TRUNK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_INBOUND SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY HOLD_MARGIN
+CTS_SETTINGS = CLOCK_WIRE_LAYER CLOCK_GATE_CELL SCAN_ENABLE_REACH SCAN_ENABLE_BUFFER CLOCK_LEAF_REACH TEST_NET_SLEW_MARGIN CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_TRUNK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_LEAD_INBOUND SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY HOLD_MARGIN
 
 .PHONY: all synth floorplan gplace place cts grt route eco final signoff report-final report report-cts image doc-image doc-image-stage ci-flow check-floorplan check-placed check-floorplan-fails ci-flow-fails ci clean-flow
 all: place
@@ -51,9 +52,9 @@ gplace: floorplan
 
 place: gplace
 	$(STAMP) $(FLOW_BUILD)/3_place.stamp --log $(LOGS)/3_place.log \
-	  --inputs $(FLOW_BUILD)/3_1_gplace.odb flow/setup.tcl flow/place.tcl $(SDC_FILES) \
-	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS) MAX_FANOUT) \
-	  --outputs $(FLOW_BUILD)/3_place.odb -- $(OPENROAD) flow/place.tcl
+	  --inputs $(FLOW_BUILD)/3_1_gplace.odb flow/setup.tcl flow/spares.tcl flow/place.tcl $(SDC_FILES) \
+	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS) $(SPARE_SETTINGS) MAX_FANOUT) \
+	  --outputs $(FLOW_BUILD)/3_place.odb $(SPARE_TABLE) -- $(OPENROAD) flow/place.tcl
 
 # CLOCK TREES
 cts: place
@@ -66,7 +67,7 @@ cts: place
 # ROUTING
 grt: cts
 	$(STAMP) $(FLOW_BUILD)/5_1_grt.stamp --log $(LOGS)/5_1_grt.log \
-	  --inputs $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/test_nets.tcl flow/global_route.tcl flow/inbound.tcl $(SDC_FILES) \
+	  --inputs $(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/test_nets.tcl flow/spares.tcl flow/global_route.tcl flow/inbound.tcl $(SDC_FILES) \
 	  --settings $(call settings,$(SYNTH_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) MAX_FANOUT) \
 	  --outputs $(FLOW_BUILD)/5_1_grt.odb -- $(OPENROAD) flow/global_route.tcl
 

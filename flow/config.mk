@@ -104,6 +104,22 @@ export DPL_PADDING ?= 1
 export TIMING_DRIVEN ?= 1
 export ROUTABILITY_DRIVEN ?= 0
 
+# SPARE CELLS
+# Groups of spare gates and flops for metal-only fixes (flow/spares.tcl), added after global placement:
+# rows SPARE_PITCH um apart with a group every two pitches, offset by one from row to row, where the
+# floorplan leaves room, more until every logic cell lies within SPARE_REACH um (Manhattan) of a group's
+# anchor, and within SPARE_CONTROL_REACH um for the control logic and the flops within SPARE_EDGE_BAND um
+# of the north and south edges. The own check
+# holds the final layout to 20 um from every logic cell to the nearest spare of each type; the anchors
+# keep a few microns in hand for the group's own width and legalisation. SPARE_FOOTPRINT (um) is the
+# width kept open around an anchor.
+export SPARE_PITCH ?= 18
+export SPARE_REACH ?= 18
+export SPARE_CONTROL_REACH ?= 14
+export SPARE_EDGE_BAND ?= 15
+export SPARE_FOOTPRINT ?= 4
+export SPARE_TABLE = $(FLOW_BUILD)/spares.tsv
+
 # CLOCK TREE
 # Clock buffers are RVT like the flops, and the trees run on M5, whose resistance is about a third of the
 # platform's default clock wire.
@@ -112,6 +128,10 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 # A gate farther than this (um) from the buffer that drives its scan enable gets a buffer of its own.
 export SCAN_ENABLE_REACH ?= 20
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+# The tree stage repairs every net, the test controls' included, this share (%) inside the slew limit, for
+# the growth to the routed wires; the global route stage then leaves the controls' nets alone
+# (flow/test_nets.tcl).
+export TEST_NET_SLEW_MARGIN ?= 25
 # A clock leaf buffer farther than this (um) from the centre of its sinks moves there after the tree.
 export CLOCK_LEAF_REACH ?= 10
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R

@@ -128,7 +128,7 @@ dict for {net_name members} $far_gates {
 puts "SCAN ENABLE $enable_buffers buffers at [tcl::mathop::+ 0 {*}[lmap {net members} $far_gates { llength $members }]] gates"
 detailed_placement
 estimate_parasitics -placement
-repair_design_all_nets
+repair_design_all_nets -slew_margin $::env(TEST_NET_SLEW_MARGIN)
 detailed_placement
 
 # ROOT BUFFERS
@@ -420,4 +420,5 @@ dict for {name values} $arrivals {
 }
 close $out
 
+report_control_tree
 write_db $build_dir/4_cts.odb

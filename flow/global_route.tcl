@@ -1,9 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/test_nets.tcl
+source $flow_dir/spares.tcl
 
 load_stage $build_dir/4_cts.odb
 read_mode func 1
 set block [ord::get_db_block]
+# The tree is built: the spare flops are held from every repair too.
+puts "SPARES [hold_spares 1] cells held"
+report_control_tree
 file delete {*}[glob -nocomplain $build_dir/reports/5_1_congestion*.rpt]
 
 # ROW ORIENTATION
@@ -50,7 +54,9 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/report
 estimate_parasitics -global_routing
 read_mode func 1
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-repair_design_all_nets
+# The test controls stay held in this stage's repairs: their nets were repaired at the tree stage with a
+# margin for the routed wires (flow/test_nets.tcl), and this stage's estimates overstate their slew.
+repair_design
 # Each repair's new and resized cells are legalised incrementally, which leaves every other cell where it
 # is. A plain legalisation with padding after the stage's last repairs moved cells by 1,163 um in all (up
 # to 15.9 um) and took setup from +10.03 to -38.50 ps and hold from +3.4 to -11.04 ps at the stage's end
@@ -80,7 +86,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_con
 # and slower than these estimates. The last repairs keep margins against both: slew and capacitance
 # 20 % below their limits, including the hold buffers' nets, and setup SETUP_MARGIN ps.
 estimate_parasitics -global_routing
-repair_design_all_nets -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 # Hold again, last: the setup repair above speeds short paths too. In a trial of this stage with the hold
 # repair before it alone (closure_gates_grt), hold went from +3.2 ps after its repair to -4.98 ps at the
@@ -124,4 +130,5 @@ global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_control_tree
 write_db $build_dir/5_1_grt.odb

@@ -1,7 +1,14 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/spares.tcl
 
 load_stage $build_dir/3_1_gplace.odb slow
 read_mode func
+
+# SPARE CELLS
+# The groups join the globally placed cells here, and the legalisation below places them with the rest.
+set without [utilization]
+insert_spares
+puts [format "UTILIZATION after global placement %.1f %% without the spares, %.1f %% with them" $without [utilization]]
 estimate_parasitics -placement
 
 # REPAIR
@@ -53,6 +60,7 @@ detailed_placement
 # The full blockages have kept cells out through both legalisations. They go before the check, which
 # counts the end caps of the rows under them as misplaced, and later stages place few cells there.
 foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
+puts "SPARES [hold_spares] cells held in place from here on"
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -131,8 +131,9 @@ proc macro_height {inst} {
   return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# The spare flops (flow/spares.tcl) are on no clock and no chain, and count as no register of the design.
 proc is_flop {inst} {
-  return [regexp {^(DFF|SDFH|ASYNC_DFF)} [[$inst getMaster] getName]]
+  return [expr {[regexp {^(DFF|SDFH|ASYNC_DFF)} [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]]}]
 }
 
 proc signal_iterms {inst direction} {
