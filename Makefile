@@ -182,10 +182,10 @@ ci:
 # SIGN-OFF
 # The layout is rebuilt as far as its inputs changed, judged whole by signoff, and then held to the
 # targets that signoff does not measure. Every part runs, and the target fails if any failed.
-OWN_CHECKS = scan-sim reset-sim sram-idle power-config-check power-ratio check-layout analyses
+OWN_CHECKS = scan-sim reset-sim sram-idle power-config-check power-ratio check-layout check-spares analyses
 # Each own check is also shown failing on its bad input in tests/cases.
 OWN_CHECK_FAILS = scan-sim-fails reset-sim-fails sram-idle-fails power-config-fails power-ratio-fails check-views-fails \
-  check-layout-fails analyses-fails whitebox-fails
+  check-layout-fails check-spares-fails analyses-fails whitebox-fails
 
 signoff: final
 	@status=0; \
@@ -204,6 +204,7 @@ clean-flow:
 -include formal/model.mk
 -include checks/sim.mk
 -include checks/views.mk
+-include checks/spares.mk
 -include checks/power.mk
 -include checks/reports.mk
 -include checks/gating.mk

@@ -113,8 +113,8 @@ export ROUTABILITY_DRIVEN ?= 0
 # holds the final layout to 20 um from every logic cell to the nearest spare of each type; the anchors
 # keep a few microns in hand for the group's own width and legalisation. SPARE_FOOTPRINT (um) is the
 # width kept open around an anchor.
-export SPARE_PITCH ?= 18
-export SPARE_REACH ?= 18
+export SPARE_PITCH ?= 17
+export SPARE_REACH ?= 17
 export SPARE_CONTROL_REACH ?= 14
 export SPARE_EDGE_BAND ?= 15
 export SPARE_FOOTPRINT ?= 4

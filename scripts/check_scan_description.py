@@ -11,6 +11,7 @@ import scan_shift  # noqa: E402
 
 FLOP = re.compile(r"^(SDFH|DFF|ASYNC_DFF)")
 CLOCK_PASS = re.compile(r"^(BUF|CKBUF|HB|ICG)")
+SPARE_FLOP = re.compile(r"^spare_g\d\d_dff$")
 
 
 # DESCRIPTION
@@ -63,6 +64,16 @@ def clock_of(netlist, name):
             return None
         net = pins.get("CLK", pins.get("A"))
     return None
+
+
+# A spare flop may be listed on no clock when its CLK and D are on tie cells and its QN is open.
+def held_spare(netlist, name):
+    pins = netlist.instances[name][1]
+    for pin in ("CLK", "D"):
+        driver = netlist.drivers.get(pins.get(pin))
+        if driver is None or not netlist.instances[driver[0]][0].startswith("TIE"):
+            return False
+    return SPARE_FLOP.match(name) is not None and "QN" not in pins
 
 
 def main():
@@ -126,6 +137,10 @@ def main():
             failures.append(f"{name} is listed as left off but is no flop of the netlist")
         elif name in on_chains:
             failures.append(f"{name} is listed as left off and on a chain")
+        elif clock == "none":
+            if not held_spare(netlist, name):
+                failures.append(f"{name} is listed on no clock, which only a spare flop with CLK and D on tie "
+                                f"cells and QN open may be")
         elif clock_of(netlist, name) != clock:
             failures.append(f"{name} is listed on {clock} but clocked by {clock_of(netlist, name)}")
         if not reason.strip():

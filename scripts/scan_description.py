@@ -18,6 +18,9 @@ UNSCANNED_MODULES = {
     "ppe_reset_sync": "reset synchroniser, bypassed by test_mode. A scanned first stage would capture the "
                       "asynchronous pin.",
 }
+# Spare flops, by instance name, stay off the chains with their inputs held
+SPARE_FLOP = re.compile(r"^spare_g\d\d_dff$")
+SPARE_REASON = "spare flop for metal-only fixes, with D and CLK on tie cells and QN open"
 HELD_PINS = (
     ("core_rst_n", 1, "test_mode bypasses the synchronisers, so the pin acts on the core flops directly"),
     ("fabric_rst_n", 1, "test_mode bypasses the synchronisers, so the pin acts on the ring flops directly"),
@@ -101,6 +104,25 @@ def flop_clock(inst):
     return None
 
 
+# SPARE FLOPS
+def tie_driven(iterm):
+    net = iterm.getNet() if iterm else None
+    if net is None:
+        return False
+    drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+    return len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("TIE")
+
+
+def spare_flop_problem(inst):
+    for pin in ("CLK", "D"):
+        if not tie_driven(inst.findITerm(pin)):
+            return f"its {pin} is not on a tie cell"
+    output = inst.findITerm("QN")
+    if output is None or output.getNet() is not None:
+        return "its QN is connected"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the scan description of the routed database: chains, "
                                                  "the flops left off them and the shift protocol.")
@@ -137,6 +159,13 @@ def main():
 
     unscanned = []
     for name in sorted(set(flops) - on_chains):
+        if SPARE_FLOP.match(name):
+            problem = spare_flop_problem(flops[name])
+            if problem:
+                failures.append(f"{name} is a spare flop, but {problem}")
+            else:
+                unscanned.append((name, "none", SPARE_REASON))
+            continue
         module = module_of(name, hierarchy)
         reason = UNSCANNED_MODULES.get(module)
         if reason is None:

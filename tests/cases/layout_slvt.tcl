@@ -9,6 +9,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
   incr instances
+  # The spare cells are held from changes, and count as instances only.
+  if {[$inst isDoNotTouch]} continue
   if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
     set twin [[ord::get_db] findMaster ${stem}SL]
     if {$twin ne "NULL"} { lappend candidates [list $inst $twin] }
