@@ -183,7 +183,7 @@ def in_channel(x, y, macros):
                for w in west for e in east)
 
 
-def check_spares(path, groups, chain_flops, limit, channel_limit):
+def check_spares(path, groups, chain_flops, limit, channel_limit, halo):
     database = odb.read_db(odb.dbDatabase.create(), path) if os.path.isfile(path) else None
     if not check(database is not None and database.getChip() is not None, f"database: cannot read {path}"):
         return
@@ -215,6 +215,16 @@ def check_spares(path, groups, chain_flops, limit, channel_limit):
         if master.isBlock() or NOT_LOGIC.match(master.getName()) or not inst.isPlaced():
             continue
         logic.append((*centre(inst, dbu), name))
+    # No spare under a macro or in its halo, the keep-out around it
+    for group, cells in sorted(spares.items()):
+        for type_name, inst in sorted(cells.items()):
+            x0, y0, x1, y1 = (value / dbu for value in (inst.getBBox().xMin(), inst.getBBox().yMin(),
+                                                        inst.getBBox().xMax(), inst.getBBox().yMax()))
+            for mx0, my0, mx1, my1 in macros:
+                if x0 < mx1 + halo and x1 > mx0 - halo and y0 < my1 + halo and y1 > my0 - halo:
+                    check(False, f"{inst.getName()} at ({x0:.2f}, {y0:.2f}) lies under a macro or within its "
+                                 f"{halo:.1f} um halo")
+                    break
     for group, names in sorted(unlisted.items()):
         check(False, f"group {group}: {len(names)} spare cells ({names[0]} first), but the table does not list "
                      f"the group")
@@ -318,13 +328,14 @@ def main():
                         help="largest distance (um) from a logic cell to the nearest spare of each type")
     parser.add_argument("--channel-limit", type=float, default=CHANNEL_LIMIT_UM,
                         help="the same for a cell in a channel between two macros")
+    parser.add_argument("--halo", type=float, required=True, help="the floorplan's macro halo (um)")
     parser.add_argument("--report", help="write the figures and failures here too")
     arguments = parser.parse_args()
 
     report(f"spares {arguments.odb}")
     groups = read_groups(arguments.table)
     chain_flops = read_chain_flops(arguments.chains)
-    check_spares(arguments.odb, groups, chain_flops, arguments.limit, arguments.channel_limit)
+    check_spares(arguments.odb, groups, chain_flops, arguments.limit, arguments.channel_limit, arguments.halo)
 
     for message in failures:
         report(f"FAIL {message}")
