@@ -214,6 +214,48 @@ flops, four per reset, are not scanned. The SRAMs are outside the chains, and th
 undefined. In functional mode ``scan_en`` and ``test_mode`` must be 0, and ``scan_out`` has no defined
 value.
 
+Spare cells
+-----------
+
+The block carries 70 groups of spare cells for functional fixes made in metal and vias alone, 980 cells in
+all with their ties. Each group ``NN`` (``00`` to ``69``) holds twelve RVT spares and two tie cells:
+
+==========  ========================  ==========================================================
+Type        Instance                  Cell
+==========  ========================  ==========================================================
+inverters   ``spare_gNN_inv1``,       ``INVx1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
+            ``spare_gNN_inv2``
+buffers     ``spare_gNN_buf2``,       ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+            ``spare_gNN_buf4``
+NAND, NOR   ``spare_gNN_nand2``,      ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+            ``spare_gNN_nor2``
+AOI, OAI    ``spare_gNN_aoi22``,      ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+            ``spare_gNN_oai22``
+XOR, XNOR   ``spare_gNN_xor2``,       ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+            ``spare_gNN_xnor2``
+multiplexer ``spare_gNN_ao22``        ``AO22x1_ASAP7_75t_R`` with ``spare_gNN_inv1`` on the select
+flop        ``spare_gNN_dff``         ``DFFHQNx1_ASAP7_75t_R``, no scan, no reset
+ties        ``spare_gNN_tiehi``,      ``TIEHIx1_ASAP7_75t_R`` on net ``spare_gNN_hi``,
+            ``spare_gNN_tielo``       ``TIELOx1_ASAP7_75t_R`` on net ``spare_gNN_lo``
+==========  ========================  ==========================================================
+
+The inputs of ``nand2`` and ``oai22`` are on ``spare_gNN_hi`` and every other spare input, the flop's clock
+and data included, on ``spare_gNN_lo``; every spare output is open. The spares are in the final netlist,
+both netlist views, the DEF and the GDS. The spare flops are on no clock tree and no scan chain; the scan
+description lists them among the flops left off the chains (``unscanned`` rows, clock ``none``). The groups
+stand on a 17 um grid over the standard-cell area, with more over the sequencer, dispatch, the directory
+pipeline and the port registers of the north and south edges, two beside each ring rank, and none under a
+macro, in a halo or a placement blockage. The flow's table ``spares.tsv`` (in the build folder, written by
+the place stage) gives each group's anchor and why it stands there.
+
+A metal-only fix takes the nearest spare of the type it needs: measure from the cell to be changed to
+``spare_gNN_<type>`` of every group in the final DEF (or the database) and take the nearest, then move the
+spare's inputs off its tie net onto the signals and give its output a net; a tie net left without loads may
+stay. The own check ``make check-spares`` gives, for each type, the largest Manhattan distance from a logic
+cell to its nearest spare: at most 20 um in the open rows, and at most 45 um in the channels between the
+inbound queue's macros, the egress queue's and the directory's two columns, whose 2 to 4 um of open rows
+hold the macros' pin drivers and hold buffers.
+
 Supply
 ------
 

@@ -93,3 +93,6 @@ release_attempt_10,49bc2f1,signoff,3.06,0.0,n/a,1.27,0,0,47879,56.5,7519.9,make 
 scan_tree,49bc2f1,grt,n/a,n/a,n/a,n/a,n/a,n/a,52272,n/a,n/a,trial script: buffers and inverters forward from scan_en on each stage's database; release_attempt_9 271 placed 289 tree 289 global route (51941 instances); release_attempt_10 271 placed 304 tree 617 global route (52272 instances); 313 of the 331 extra cells are the global route stage's repairs of the scan enable's tree
 cts_test_margin,49bc2f1,grt,10.03,n/a,n/a,3.01,0,n/a,52340,n/a,n/a,trial: tree stage's repair of every net (controls released) with slew margin 20 % then global route stage as 49bc2f1 at four threads from release_attempt_10's placement; tree stage 194 slew violations 150 buffers on 69 nets 142 resized (49bc2f1: 6; 15; 2); global route stage 130 buffers on 59 nets and 316 on 162 (49bc2f1: 322 on 157 and 224 on 115); no overflow; scan enable tree 367 buffers after the tree and 576 after global route (49bc2f1: 304 and 617); no pin over the slew limit on the estimates (worst place12290/A 286.63 ps); 68 more instances than release_attempt_10 at that stage; not taken
 place_test_margin,49bc2f1,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: place stage's repair with slew margin 30 % at four threads from release_attempt_10's global placement; 51 slew violations; 1230 buffers on 255 nets and 198 resized; the tree stage then stopped on its own check (scan_out[7] is not driven from a flop); not taken
+spares_grt,d93fdab,grt,10.14,n/a,n/a,3.01,0,n/a,48640,53.5,n/a,"trial at eight threads from release_attempt_10's global placement: 68 spare groups on an 18 um grid (29 grid, 4 ring, 23 gap, 12 control; 952 cells with ties) added at the place stage (utilization after global placement 53.0 % without them, 53.5 % with); place stage repairs as release_attempt_10 (631 buffers on 230 nets; setup +0.22 ps); tree stage's repair of every net with the test controls released and slew margin 25 %: 240 slew violations, 335 buffers on 160 nets, 167 resized; global route stage with the controls held: 75 buffers on 37 nets and 67 on 39 (release_attempt_10: 322 on 157 and 224 on 115); no overflow; 772530 um of global routes (769393 on release_attempt_10); scan enable tree 492 buffers after the tree and after global routing (release_attempt_10: 304 and 617), worst slew on it 249.8 ps on the tree stage's estimates and 295.7 ps on the global route stage's; instances 47688 logic cells and 952 spares; the spares' supply pins were left open by global_connect in this trial (held cells are passed over), fixed before the release run; taken"
+spares_grt_margin20,d93fdab,grt,4.01,n/a,n/a,3.13,0,n/a,n/a,53.5,n/a,"trial as spares_grt with the tree stage's slew margin at 20 % (four threads, from spares_grt's placement): 194 slew violations, 151 buffers on 69 nets, 142 resized; global route stage 107 buffers on 45 nets and 86 on 43; no overflow; 772049 um; scan enable tree 367 buffers after the tree and after global routing, worst slew on it 263.9 ps on the tree stage's estimates and 325.5 ps on the global route stage's (gate_scan_enable_1016737/A, over the 320 ps limit); not taken"
+spares_place,15f0d6f,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,53.5,n/a,"trial: the place stage at eight threads from release_attempt_10's global placement with the spare grid at 17 um and the control logic at 14 um: 70 groups (32 grid, 4 ring, 23 gap, 11 control), 980 cells with ties; utilization after global placement 53.0 % without them and 53.5 % with; check_spares on its database PASS: 42742 logic cells, 40954 in the open rows at most 18.55 um from the nearest spare of each type and 1788 in channels between macros at most 35.15 um; each failing-input case failed as expected"
