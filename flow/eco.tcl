@@ -49,7 +49,33 @@ set before [cell_snapshot]
 # release_attempt_8). The resizer's callbacks into the global router need its
 # incremental mode open while cells change.
 global_route -start_incremental
-repair_timing -setup -sequence "vt_swap" -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# The resizer's flavour move can still take a cell up a size where no faster flavour is left: on
+# release_attempt_11 it took fanout15984 from BUFx2_ASAP7_75t_SL to BUFx3_ASAP7_75t_SL, which is wider and
+# would overlap its routed neighbours. Such a cell goes back to its master and is held, and the repair runs
+# again, three rounds at most; the check below still refuses any size change that remains.
+proc sized_cells {before} {
+  set sized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [lindex [dict get $before $name] 0]
+    set new_master [[$inst getMaster] getName]
+    if {[regsub {_(R|L|SL|SRAM)$} $master ""] ne [regsub {_(R|L|SL|SRAM)$} $new_master ""]} {
+      lappend sized [list $name $master $new_master]
+    }
+  }
+  return $sized
+}
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -sequence "vt_swap" -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  set sized [sized_cells $before]
+  if {![llength $sized]} break
+  foreach item $sized {
+    lassign $item name master new_master
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    set_dont_touch [get_cells $name]
+    puts "ECO round $round: $name went from $master to $new_master, a size change; put back and held"
+  }
+}
 
 puts "ECO after, func"
 report_worst_slack -max
