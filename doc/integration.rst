@@ -217,8 +217,9 @@ value.
 Spare cells
 -----------
 
-The block carries 70 groups of spare cells for functional fixes made in metal and vias alone, 980 cells in
-all with their ties. Each group ``NN`` (``00`` to ``69``) holds twelve RVT spares and two tie cells:
+From release 1.1, which is not yet signed off (see the release notes), the block carries 70 groups of spare
+cells for functional fixes made in metal and vias alone, 980 cells in all with their ties. Release 1.0 and
+its views, whose figures the rest of this note gives, have none. Each group ``NN`` (``00`` to ``69``) holds twelve RVT spares and two tie cells:
 
 ==========  ========================  ==========================================================
 Type        Instance                  Cell

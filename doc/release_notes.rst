@@ -1,5 +1,66 @@
-Planet-PPE release 1.0 notes
-============================
+Planet-PPE release notes
+========================
+
+Release 1.1 (not signed off)
+----------------------------
+
+Release 1.1 adds spare cells for functional fixes made in metal and vias alone, and builds the scan
+enable's tree at the tree stage only, to shorten detailed routing. The function, RTL, pins, outline, grid,
+clocks, constraints and targets are those of release 1.0. It is **not signed off**: its release run
+``release_attempt_11`` ended SIGNOFF FAIL on two checks, so release 1.0 stays the signed-off release.
+
+Status
+~~~~~~
+
+``release_attempt_11`` ran ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a clean clone of
+``15f0d6f`` with an empty build folder through detailed routing (23:44 to 02:57 UTC). The ECO stage stopped on
+its own check, because the setup repair's flavour move took one cell up a size; ``add9172`` puts such a cell
+back and repairs again, and the run continued at that commit in the same build folder from the ECO on (03:05
+UTC), every earlier stage kept since none of its inputs changed. Sign-off on the filled database: 26 checks
+passed, and two failed:
+
+- clocks: clock-pin slew 65.99 ps at TT against 60 ps on the eight pins of one leaf (the four core reset
+  synchroniser flops and two register file gate enables), whose buffer stands in the channel between the
+  inbound queue's macros and whose net the router took around the macro;
+- slack: hold at FF -0.41 ps on one scan link in the register file.
+
+Setup is met at every corner (+2.36 ps at SS), electrical passes (worst slew 0.317 ns at SS against
+0.32 ns), and routing, DRC, LVS, IR (2.04 % VDD, 2.20 % VSS) and power (18.024 mW) pass.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Spare cells: 70 groups, each of ``INVx1``, ``INVx2``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``,
+  ``OAI22x1``, ``XOR2x2``, ``XNOR2x2``, ``AO22x1`` (the kit's multiplexer, with an inverter) and a ``DFFHQNx1``,
+  all RVT, with a ``TIEHIx1`` and a ``TIELOx1``: 980 cells, named ``spare_gNN_<type>``. They are added after
+  global placement on a 17 um grid, with groups at the gaps, over the sequencer, dispatch, the directory
+  pipeline and the port registers, and beside each ring rank; none under a macro, in a halo or a blockage.
+  Inputs are on the group's ties, outputs open, the flop on no clock and no chain. Utilization after
+  global placement is 53.0 % without them and 53.5 % with them. The integration notes say how a fix finds
+  the nearest one.
+- ``make check-spares``, run by ``make signoff``: the groups whole, their ties, open outputs, no spare on a
+  clock net, a chain, a macro or a halo, and the largest distance from a logic cell to the nearest spare of
+  each type, at most 20 um in the open rows and 45 um in the channels between macros. It fails on a spare
+  input moved to a signal net, a deleted group, a spare in a halo and a 1 um limit.
+- The scan description lists the spare flops among the flops left off the chains, with the reason.
+- The tree stage repairs every net with the test controls released, 25 % inside the slew limit, and the
+  global route stage holds the controls: the scan enable's tree keeps 490 buffers through routing (617 on
+  release 1.0), and detailed routing took 2 h 39 min (4 h 59 min on release 1.0).
+- The ECO puts back a cell that its flavour repair took up a size, and repairs again.
+
+The figures of both releases side by side are in the run record *Release 1.1 against release 1.0*.
+
+Open in 1.1
+~~~~~~~~~~~
+
+- The two sign-off misses above. The leaf stayed in the channel because the tree stage does not move a
+  leaf with a dummy load among its sinks to their centre; the hold miss is on a link that the ECO cannot
+  slow. Both need a new release run from the tree stage on.
+- Detailed routing's 33 iterations and 2 h 39 min miss the aim of 22 iterations and 2 h 25 min.
+- A single clean run of one commit through sign-off.
+
+Release 1.0
+-----------
 
 Planet-PPE is the flat ASAP7 block ``ppe``, one of the four home-address coherence engines of the node
 controller, at 800 MHz on ``core_clk`` with a 528-bit ring segment on ``fabric_clk`` at 1.0 GHz, six hardware
@@ -7,7 +68,7 @@ contexts and ten SRAM macros. Release 1.0 hands over the RTL, its testbench, the
 routed database named below. How to connect the block is in *Planet-PPE integration notes*.
 
 Status
-------
+~~~~~~
 
 Release 1.0 is commit ``49bc2f1``, and it is **signed off**. Its release run is ``release_attempt_10``:
 ``make signoff`` from a clean clone of that commit with an empty build folder, at eight threads (detailed
@@ -18,7 +79,7 @@ nothing to judge. The RTL is frozen as of commit ``e3ff5bb``; the changes since 
 Every figure below is that run's.
 
 What passes
------------
+~~~~~~~~~~~
 
 In the whole sign-off run on that database every check passes:
 
@@ -46,7 +107,7 @@ load (``make scan-sim``, ``reset-sim``, ``sram-idle``, ``power-ratio``, ``check-
 ``analyses``). Every failing-input run fails on its bad input as expected.
 
 Open items
-----------
+~~~~~~~~~~
 
 One row stands in the sign-off pending list, the project's own:
 
@@ -63,7 +124,7 @@ One row stands in the sign-off pending list, the project's own:
        does not count
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Setup at SS is met by 3.06 ps and hold at FF by 1.3 ps on a scan link in the register file.
 - The test controls' repair at the global route stage added 313 buffers to the scan enable's tree, and

@@ -96,3 +96,4 @@ place_test_margin,49bc2f1,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: place s
 spares_grt,d93fdab,grt,10.14,n/a,n/a,3.01,0,n/a,48640,53.5,n/a,"trial at eight threads from release_attempt_10's global placement: 68 spare groups on an 18 um grid (29 grid, 4 ring, 23 gap, 12 control; 952 cells with ties) added at the place stage (utilization after global placement 53.0 % without them, 53.5 % with); place stage repairs as release_attempt_10 (631 buffers on 230 nets; setup +0.22 ps); tree stage's repair of every net with the test controls released and slew margin 25 %: 240 slew violations, 335 buffers on 160 nets, 167 resized; global route stage with the controls held: 75 buffers on 37 nets and 67 on 39 (release_attempt_10: 322 on 157 and 224 on 115); no overflow; 772530 um of global routes (769393 on release_attempt_10); scan enable tree 492 buffers after the tree and after global routing (release_attempt_10: 304 and 617), worst slew on it 249.8 ps on the tree stage's estimates and 295.7 ps on the global route stage's; instances 47688 logic cells and 952 spares; the spares' supply pins were left open by global_connect in this trial (held cells are passed over), fixed before the release run; taken"
 spares_grt_margin20,d93fdab,grt,4.01,n/a,n/a,3.13,0,n/a,n/a,53.5,n/a,"trial as spares_grt with the tree stage's slew margin at 20 % (four threads, from spares_grt's placement): 194 slew violations, 151 buffers on 69 nets, 142 resized; global route stage 107 buffers on 45 nets and 86 on 43; no overflow; 772049 um; scan enable tree 367 buffers after the tree and after global routing, worst slew on it 263.9 ps on the tree stage's estimates and 325.5 ps on the global route stage's (gate_scan_enable_1016737/A, over the 320 ps limit); not taken"
 spares_place,15f0d6f,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,53.5,n/a,"trial: the place stage at eight threads from release_attempt_10's global placement with the spare grid at 17 um and the control logic at 14 um: 70 groups (32 grid, 4 ring, 23 gap, 11 control), 980 cells with ties; utilization after global placement 53.0 % without them and 53.5 % with; check_spares on its database PASS: 42742 logic cells, 40954 in the open rows at most 18.55 um from the nearest spare of each type and 1788 in channels between macros at most 35.15 um; each failing-input case failed as expected"
+release_attempt_11,add9172,signoff,2.36,0.0,n/a,-0.41,0,0,48752,56.8,n/a,"make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record from a clean clone of 15f0d6f with an empty build folder (23:44 UTC) through detailed routing; ECO stopped on its own check (fanout15984 BUFx2_ASAP7_75t_SL to BUFx3_ASAP7_75t_SL, a size change); continued at add9172 in the same build folder from the ECO on (03:05 UTC; synthesis to detailed routing kept, inputs unchanged); 70 spare groups (980 cells, 2.05 % of 47772 logic cells); utilization after global placement 53.0 % without spares 53.5 % with; tree stage 337 buffers on 161 nets; scan enable tree 490 buffers after the tree, after global routing and final (617 on release_attempt_10); global route stage 52 buffers on 26 nets and 92 on 49, setup +4.48 ps hold +3.11 ps, no overflow, worst tree slew 317.8 ps on its estimates; detailed routing 00:18 to 02:57 UTC, 33 iterations (48610 21312 19501 4547 1876 1051 626 426 291 237 130 107 102 106 93 90 68 68 50 35 26 19 13 13 13 13 13 4 4 3 3 3 0), 2 h 39 min, cpu 12 h 58 min, peak 25.4 GB, 664394 um, 785367 vias, no antenna violation; ECO -74.74 ps setup and -8.83 ps hold before; 41 setup swaps (+2.36 ps); 500 hold swaps to SRAM (+4.30 ps, no swap left); 7 slew drivers; 2 clock leaves RVT to SLVT, 7 clock pins left over 60 ps at TT; sign-off SIGNOFF FAIL: 26 passed, failed slack (hold -0.41 ps at FF, func and shift, one scan link in the register file) and clocks (clock-pin slew 65.99 ps at TT, 8 pins of clknet_3_7__leaf_core_clock_trunk17048_regs); electrical pass (worst slew 0.317 ns SS, 0.2978 TT, 0.2948 FF); setup +2.36 SS +191.11 TT +286.62 FF; hold +15.87 SS +10.09 TT; port skew core 60.1 ps SS; IR 2.04 % VDD 2.20 % VSS; power 18.024 mW, leakage 0.327 mW; own checks scan-sim reset-sim sram-idle power-ratio (idle 13.5 %, quarter 38.0 %) check-layout (48752 instances, SLVT 3.3 %, 56.8 % final) check-spares (19.63 um open rows, 35.15 um channels) PASS"

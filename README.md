@@ -16,21 +16,42 @@ egress queue south centre and the ring band along the south edge, its ranks' wir
 The static IR drop maps of the same run are `doc/images/ppe_ir_VDD.png` and `doc/images/ppe_ir_VSS.png`
 (`make doc-ir-image`).
 
-**Release 1.0** is commit `49bc2f1`. Its release run `release_attempt_10` (`make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record` from a clean clone of `49bc2f1` with an empty build folder, 12:56 to 19:42 UTC in one
-run) routed to zero router violations in 33 iterations, and `signoff run signoff/ppe.toml` on the filled
-database ended **SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record
-had nothing to judge. Every own check passes on that database (scan-sim, reset-sim, sram-idle, the power ratios, check-layout, check-views and the analyses), and each fails on its bad input as expected. Every figure below is that run's unless a row says otherwise; the
-commits after `49bc2f1` change records, documents and the pending list only.
+**Release 1.0** is commit `49bc2f1`, and it is the signed-off release. Its release run `release_attempt_10`
+(`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone of `49bc2f1` with an empty build
+folder, 12:56 to 19:42 UTC in one run) routed to zero router violations in 33 iterations, and `signoff run
+signoff/ppe.toml` on the filled database ended **SIGNOFF PASS**: 28 checks passed, and frozen, antenna,
+rebuilt, levels, faults and record had nothing to judge. Every own check passes on that database, and each
+fails on its bad input as expected. The table of targets below gives that run's figures, and commit
+`49bc2f1` builds release 1.0 as released.
 
-The release run before it, `release_attempt_9` (`92c83de`), failed electrical (83 pins of the scan enable's
-tree over the slew limit at SS), slack (setup -0.098 ps at SS) and clocks (clock-pin slew 61.46 ps at TT).
-Release 1.0 has a fix for each: the tree and global route stages repair the test controls' nets too
-(`9905dd5`), the ECO's setup swaps aim 2 ps past zero (`0700270`), and an ECO session gives clock leaves near
-the clock-pin slew limit a faster flavour (`3c26a1c`). The first fix added 313 buffers to the scan enable's
-tree at the global route stage, and detailed routing took 33 iterations (4 h 59 min) where
-`release_attempt_9` took 22 (2 h 25 min); a leaner form of it is open (run record *Closure at the frozen
-outline*, section *The release run at 49bc2f1*).
+**Release 1.1 is not signed off.** It adds 70 groups of spare cells (980 cells with their ties) for
+metal-only fixes and repairs the test controls' nets at the tree stage only, so that the global route stage
+no longer buffers the scan enable's tree (`d93fdab`, `15f0d6f`). Its release run `release_attempt_11` ran
+`make signoff` from a clean clone of `15f0d6f` with an empty build folder through detailed routing (23:44 to
+02:57 UTC), stopped in the ECO on the ECO's own check (a setup repair that took a cell up a size), and was
+continued at `add9172`, which puts such a cell back, in the same build folder from the ECO on (03:05 UTC;
+no earlier stage's input changed). Sign-off on its filled database ended **SIGNOFF FAIL**: 26 checks passed,
+electrical among them (worst slew 0.317 ns at SS on the routed scan enable's tree, against 0.32 ns), and two
+failed:
+
+- `clocks`: clock-pin slew 65.99 ps at TT against 60 ps, eight pins of one leaf whose buffer stands in the
+  channel between the inbound queue's macros and whose net the router took around the macro (76.1 um,
+  38.6 um on `release_attempt_10` for the same placement);
+- `slack`: hold at FF -0.41 ps on one scan link in the register file (one of 17,998 endpoints), after the
+  ECO's hold swaps ended at +4.30 ps on its own extraction.
+
+Detailed routing took 33 iterations and 2 h 39 min (4 h 59 min on `release_attempt_10`, 2 h 25 min on
+`release_attempt_9`). The spares, their own check and the before-and-after table are below; the run is
+recorded in the run record *Closure at the frozen outline*, section *The release run at 15f0d6f, continued
+at add9172*, with the fix that each miss needs.
+
+![Spare groups of release_attempt_11](doc/images/ppe_spares.png)
+
+The spare groups on `release_attempt_11`'s final database (`make doc-spare-image`): 32 on the grid, 23 at its
+gaps, 11 over the control logic and 4 beside the ring ranks, each cell drawn at least 1 um wide; macros dark
+grey with their halos light grey. The figures of release 1.1 against release 1.0, read from both runs' build
+folders by `scripts/release_table.py`, are in the run record `runs/release_1_1.md`.
+
 The RTL froze at commit `e3ff5bb`; the changes since each name their reason. The closure is recorded in the run record *Closure at the frozen outline*.
 
 ## Targets and results
@@ -92,14 +113,30 @@ Closed:
   physical cells, LEF abstract with the bump footprints as supply pins, Liberty and SPEF at SS, TT and FF,
   SDC by mode, scan description and bump and grid map.
 - The outline, 200.88 x 133.92 um, held by the floorplan check and sign-off's goal.
+- Spare cells (release 1.1's flow): 70 groups of twelve RVT spares and two ties, 980 cells, added after
+  global placement on a 17 um grid with more over the control logic and beside the ring ranks, held in
+  place and from every repair, off the clock trees and the chains (the scan description lists the spare
+  flops as left off, with the reason); utilization after global placement 53.0 % without them and 53.5 %
+  with. `make check-spares` holds them on the final database and fails on its four bad inputs (figures of
+  `release_attempt_11` in the table below).
+- The scan enable's tree built at the tree stage alone (release 1.1's flow): 490 buffers through global
+  routing and on the final database (617 on `release_attempt_10`), no pin over the slew limit at sign-off
+  (worst 0.317 ns at SS), and detailed routing in 2 h 39 min instead of 4 h 59 min.
 
 Open:
-- The test controls' repair at the global route stage (`9905dd5`) added 313 buffers to the scan enable's
-  tree, and detailed routing took 33 iterations (4 h 59 min) where `release_attempt_9` took 22 (2 h 25 min),
-  which makes `make signoff` about 6 h 46 min long from a clean clone. A leaner form of that repair is open.
-- Hold at FF is met by 1.3 ps on a scan link in the register file, and setup at SS by 3.06 ps.
+- Release 1.1 is not signed off: on `release_attempt_11` clock-pin slew is 65.99 ps at TT (eight pins of one
+  leaf, limit 60 ps) and hold at FF -0.41 ps on one scan link. The leaf's fix is at the tree stage (a leaf
+  with a dummy load is not moved to its sinks, and this one stayed in the inbound queue's channel); the
+  hold miss needs a larger margin for scan links before routing, since the ECO cannot add delay there. Each
+  needs a new release run from the tree stage on.
+- Detailed routing of release 1.1 took 33 iterations and 2 h 39 min against the aim of 22 iterations and
+  2 h 25 min (`release_attempt_9`); one form was run (the tree stage's repair at a 25 % slew margin).
+- `release_attempt_11` ran from a clean clone of `15f0d6f` through detailed routing and was continued at
+  `add9172` from the ECO on; a single clean run of one commit through sign-off is still to be made for 1.1.
+- On release 1.0, hold at FF is met by 1.3 ps on a scan link in the register file, and setup at SS by 3.06 ps.
 - The register file's 64 clock gates sit at one spot (their sinks' centres coincide).
-- The core tree's mean insertion is 464.8 ps at SS, above the 300 to 350 ps of the port budgets.
+- The core tree's mean insertion is 464.8 ps at SS on release 1.0 (464.0 ps on `release_attempt_11`), above
+  the 300 to 350 ps of the port budgets.
 - A release counts the testbench alone, which leaves two control mutants that no port shows: an SRAM enable
   of an unaddressed way during a raw access, and reset reaching the register file's unit gate. The
   white-box bench catches both.
@@ -156,6 +193,7 @@ took 6 h 46 min from a clean clone (5 h 32 min to the end of detailed routing, 1
 | `power-config-check` | the bump feed points and SRAM figures in `[power]` match the floorplan and the duties |
 | `power-ratio` | idle and quarter-load core-clock cell power against full load at SS |
 | `check-layout` | SLVT share, utilization, clock insertion and skew per clock, mode and corner, ring rank balance |
+| `check-spares` | every spare group whole, its inputs on its tie cells, its outputs open, none on a clock net, a chain, a macro or a halo; the largest distance from a logic cell to the nearest spare of each type (20 um in the open rows, 45 um in the channels between macros) |
 | `check-views` | the LEF's outline and pins against the GDS and the database, the Liberty arcs against the block's own timing, the netlist's cells, the scan description against the netlist |
 | `analyses` | power at SS, TT and FF for full load, idle and a quarter load; IR drop per rail and at 1.25 times; the summary figures |
 
@@ -168,7 +206,7 @@ core-clock power by class on the routed first pass*).
 flop-weighted enable duty in the bench's idle, quarter-load and full-load runs.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views`,
-`doc-image-stage`,
+`doc-image-stage`, `doc-spare-image` (the map of the spare groups),
 `report`, `report-cts`, `report-final`, `image` and `model`. Results go to `build/`, which may be a link to a
 cache folder.
 
