@@ -158,8 +158,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 mutants and coverage checks, the model's tests, the unit benches and the testbench's failing cases, the flow
 through global placement with its checks, `signoff run --early` on the placed database, and the floorplan
 and scan check with its failing case. A clean
-clone with `HOME` unset ran `.ci/run` in 473 s (commit `68e8255`; 802 s on `49bc2f1`, at the lowest
-priority beside a detailed routing run).
+clone with `HOME` unset ran `.ci/run` in 502 s (commit `add9172`, at the lowest priority beside the release
+run's own checks; 629 s on `15f0d6f` beside its synthesis and placement).
 
 The white-box bench (`tb/ppe_whitebox_tb.sv`) runs the testbench with monitors bound to the directory
 macros and to every clock gate cell, so they are found in the RTL and in the flattened netlist of the
@@ -180,10 +180,12 @@ matching `.expected` file. `make bench-fails` does the same for the testbench wi
 `tests/cases/bench_*.patch`, run with the plusargs of each case's `.args` file.
 
 `make signoff` rebuilds the layout from a clean checkout as far as its inputs changed (synthesis to fill,
-about six and a half hours at eight threads, most of it detailed routing), writes the GDS and views, runs `signoff
+about four and a half hours at eight threads on release 1.1's flow, most of it detailed routing), writes the GDS and views, runs `signoff
 run signoff/ppe.toml` whole (`SIGNOFF_FLAGS=--record` records its figures in `runs/signoff.csv`), and then
 the own checks, each of which is also shown failing on its bad input in `tests/cases/`. `release_attempt_10`
-took 6 h 46 min from a clean clone (5 h 32 min to the end of detailed routing, 1 h 14 min from the ECO on):
+took 6 h 46 min from a clean clone (5 h 32 min to the end of detailed routing, 1 h 14 min from the ECO on);
+`release_attempt_11` took 3 h 13 min to the end of detailed routing and 1 h 11 min from the ECO to the end of
+the own checks. `runs/signoff.csv` holds `release_attempt_10`'s recorded figures, the signed-off release's:
 
 | Target | What it holds |
 |---|---|
