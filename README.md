@@ -50,7 +50,7 @@ at add9172*, with the fix that each miss needs.
 The spare groups on `release_attempt_11`'s final database (`make doc-spare-image`): 32 on the grid, 23 at its
 gaps, 11 over the control logic and 4 beside the ring ranks, each cell drawn at least 1 um wide; macros dark
 grey with their halos light grey. The figures of release 1.1 against release 1.0, read from both runs' build
-folders by `scripts/release_table.py`, are in the run record `runs/release_1_1.md`.
+folders by `scripts/release_table.py`, are in the run record *Release 1.1 against release 1.0*.
 
 The RTL froze at commit `e3ff5bb`; the changes since each name their reason. The closure is recorded in the run record *Closure at the frozen outline*.
 
