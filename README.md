@@ -184,8 +184,8 @@ about four and a half hours at eight threads on release 1.1's flow, most of it d
 run signoff/ppe.toml` whole (`SIGNOFF_FLAGS=--record` records its figures in `runs/signoff.csv`), and then
 the own checks, each of which is also shown failing on its bad input in `tests/cases/`. `release_attempt_10`
 took 6 h 46 min from a clean clone (5 h 32 min to the end of detailed routing, 1 h 14 min from the ECO on);
-`release_attempt_11` took 3 h 13 min to the end of detailed routing and 1 h 11 min from the ECO to the end of
-the own checks. `runs/signoff.csv` holds `release_attempt_10`'s recorded figures, the signed-off release's:
+`release_attempt_11` took 3 h 13 min to the end of detailed routing and 1 h 21 min from the ECO to the end
+(03:05 to 04:26 UTC), every own check passing and failing on its bad input as expected. `runs/signoff.csv` holds `release_attempt_10`'s recorded figures, the signed-off release's:
 
 | Target | What it holds |
 |---|---|
