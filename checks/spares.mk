@@ -1,6 +1,6 @@
 # OWN SPARE-CELL CHECK
 # The final database's spare groups are held to the place stage's table, their tie connections and the
-# distance target. The database, folders and helpers are those of checks/views.mk.
+# distance target. The database, folders and make functions are those of checks/views.mk.
 SPARE_TABLE ?= $(FLOW_BUILD)/spares.tsv
 CHECK_SPARES = $(PYTHON) scripts/check_spares.py --table $(SPARE_TABLE) --chains $(SCAN_CHAINS) --halo $(MACRO_HALO)
 
