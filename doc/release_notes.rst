@@ -59,6 +59,9 @@ Open in 1.1
 - Detailed routing's 33 iterations and 2 h 39 min miss the aim of 22 iterations and 2 h 25 min.
 - A single clean run of one commit through sign-off.
 
+The two sign-off misses and the route aim stand in the sign-off pending list with their figures, beside
+release 1.0's ``release_mutants`` row.
+
 Release 1.0
 -----------
 

@@ -8,13 +8,15 @@ to east on its own 1 GHz clock. The block is flat, in ASAP7, at 800 MHz, with te
 
 ![Block after fill](doc/images/ppe_final.png)
 
-The picture is the filled final database of the release run `release_attempt_10` (`make signoff` from a
-clean clone of `49bc2f1`), made by `make doc-image-stage DOC_IMAGE_STAGE=final` on a copy of that database:
-microcode banks north-west, 10 um below the north edge with the cell-free corridor, channel and pin strip
-beside them, inbound queue north centre, directory ways north-east in two columns of two, 0.48 um apart,
-egress queue south centre and the ring band along the south edge, its ranks' wires running west to east.
-The static IR drop maps of the same run are `doc/images/ppe_ir_VDD.png` and `doc/images/ppe_ir_VSS.png`
-(`make doc-ir-image`).
+The picture is the filled final database of the latest release run, `release_attempt_11` (release 1.1's,
+from a clean clone of `15f0d6f` continued at `add9172`; not signed off), made by `make doc-image-stage
+DOC_IMAGE_STAGE=final` on a copy of that database: microcode banks north-west, 10 um below the north edge
+with the cell-free corridor, channel and pin strip beside them, inbound queue north centre, directory ways
+north-east in two columns of two, 0.48 um apart, egress queue south centre and the ring band along the south
+edge, its ranks' wires running west to east. The static IR drop maps of the same run are
+`doc/images/ppe_ir_VDD.png` and `doc/images/ppe_ir_VSS.png` (`make doc-ir-image` on its sign-off run: 2.04 %
+VDD, 2.20 % VSS). The table of targets below gives release 1.0's figures (`release_attempt_10`), the
+signed-off release; release 1.1's are in the run record *Release 1.1 against release 1.0*.
 
 **Release 1.0** is commit `49bc2f1`, and it is the signed-off release. Its release run `release_attempt_10`
 (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean clone of `49bc2f1` with an empty build
@@ -147,6 +149,9 @@ What the sign-off command leaves open stands in `signoff/pending`, the project's
 | Row | Figure | Run |
 |---|---|---|
 | `release_mutants` | 18 of 20 control mutants caught by the testbench alone (20 of 20 with the white-box bench) | sign-off `mutants` |
+| `ppe:clocks:slew/*/TT` | clock-pin slew 65.99 ps at TT (limit 60 ps), 8 pins of one leaf left in the inbound queue's channel | `release_attempt_11`, sign-off `clocks` |
+| `ppe:slack:hold/*/FF` | hold -0.41 ps at FF on one scan link in the register file | `release_attempt_11`, sign-off `slack` |
+| `route_aim` | detailed routing 33 iterations and 2 h 39 min against the aim of 22 and 2 h 25 min | `release_attempt_11`, route log |
 
 ## Building and testing
 
