@@ -149,6 +149,13 @@ export SRAM_CLOCK_BUFFER_DELAY = 25
 # hold buffers served endpoints that met hold without them at both corners on placement estimates, which
 # are pessimistic at FF. The in-place ECO cannot add delay, so hold has to close before routing.
 export HOLD_MARGIN ?= 3
+# Scan links (a flop's output straight to the next flop's scan input) get a buffer of their own at the
+# global route stage where their hold slack on its estimates is below SCAN_HOLD_MARGIN ps. Sign-off read
+# -0.41 ps at FF on one such link of release_attempt_11, whose capture clock came 59 ps after its launch
+# clock; the ECO's extraction read +4.30 ps on it, and an in-place swap cannot slow a link with no cell
+# on it. A buffer costs a scan link nothing that matters: shift has over 1 ns of setup slack on each.
+export SCAN_HOLD_MARGIN ?= 12
+export SCAN_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 # Fanout limit of the repairs before routing (place and global route stages). release_attempt_8 had 351
 # nets over 40 loads at global routing, up to 131, and the 121 loads of one of them ended over the slew
 # limit at FF after routing. With the limit, trial max_fanout: none over 40, 631 buffers in 230 nets at

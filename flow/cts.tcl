@@ -228,16 +228,25 @@ puts "CLOCK NETS $ndr_nets lose their non-default rule"
 # ten sinks beyond the east one, and its route went round that macro: 85.5 um of guides against a 30.3 um
 # half-perimeter (release_attempt_7's global route), and on release_attempt_5 160.4 ps of clock-pin slew
 # at TT against 60 ps. A leaf buffer farther than CLOCK_LEAF_REACH um from the centre of its sinks moves
-# there; the wire from its parent grows instead, on the upper layers.
+# there; the wire from its parent grows instead, on the upper layers. The builder's dummy loads (clkload*,
+# inverters that only add capacitance to balance a leaf) do not count towards the centre and move with
+# their buffer: a leaf of four core reset flops and two register file gate enables kept its BUFx12f in
+# the inbound queue's channel, 20 um from its sinks, because a dummy load was among them, and sign-off
+# read 65.99 ps of clock-pin slew at TT on its eight pins (release_attempt_11).
 set leaf_moves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
   set box {}
+  set dummies {}
   foreach iterm [$net getITerms] {
     set sink [$iterm getInst]
     if {$sink eq $inst} continue
+    if {[string match clkload* [$sink getName]]} {
+      lappend dummies $sink
+      continue
+    }
     if {![is_flop $sink]} {
       set box {}
       break
@@ -259,6 +268,10 @@ foreach inst [$block getInsts] {
   if {$distance <= $::env(CLOCK_LEAF_REACH)} continue
   set master [$inst getMaster]
   $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+  foreach dummy $dummies {
+    set dummy_master [$dummy getMaster]
+    $dummy setLocation [expr {$cx - [$dummy_master getWidth] / 2}] [expr {$cy - [$dummy_master getHeight] / 2}]
+  }
   lappend leaf_moves $distance
 }
 puts [format "CLOCK LEAVES %d moved to their sinks, %.1f um at most" [llength $leaf_moves] \

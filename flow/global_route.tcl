@@ -88,6 +88,47 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_con
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# SCAN LINK HOLD
+# Each scan input whose hold slack is below SCAN_HOLD_MARGIN ps gets a buffer beside its flop, at most
+# twice; the repair below then takes every path to HOLD_MARGIN. The margin is larger than the repair's,
+# since a scan link has no cell that the routed database's ECO could swap (flow/config.mk).
+proc scan_link_slacks {margin} {
+  set low {}
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
+    lappend low [list $pin $slack]
+  }
+  return $low
+}
+
+proc scan_link_buffers {margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffered 0
+  foreach item [scan_link_slacks $margin] {
+    lassign $item pin
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[[$inst findITerm SI] getNet] isDoNotTouch]} {
+      puts "SCAN LINK HOLD [get_full_name $pin] is on a held net, left at [format %.2f [lindex $item 1]] ps"
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -load_pins $pin -buffer_cell $::env(SCAN_HOLD_BUFFER) \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name scan_hold -net_name scan_hold
+    incr buffered
+  }
+  return $buffered
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  puts "SCAN LINK HOLD round $round: [scan_link_buffers $::env(SCAN_HOLD_MARGIN)] scan inputs below\
+    $::env(SCAN_HOLD_MARGIN) ps buffered"
+}
+
 # Hold again, last: the setup repair above speeds short paths too. In a trial of this stage with the hold
 # repair before it alone (closure_gates_grt), hold went from +3.2 ps after its repair to -4.98 ps at the
 # stage's end. The hold repair does not take setup below zero. A 10 ps margin here instead of HOLD_MARGIN
@@ -130,5 +171,8 @@ global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+set low [lsort -real -index 1 [scan_link_slacks $::env(SCAN_HOLD_MARGIN)]]
+puts [format "SCAN LINK HOLD at the stage's end: %d scan inputs below %s ps, worst %.2f ps" [llength $low] \
+  $::env(SCAN_HOLD_MARGIN) [expr {[llength $low] ? [lindex $low 0 1] : $::env(SCAN_HOLD_MARGIN)}]]
 report_control_tree
 write_db $build_dir/5_1_grt.odb
