@@ -33,8 +33,9 @@ export RUN_ECO ?= 1
 # (flow/hold_flavour.tcl), and LAYOUT_FLAVOURS names the kit's layouts that the GDS and views need.
 export ECO_HOLD_FLAVOUR ?= SRAM
 # On release_attempt_7's final database, hold at +4.02 ps on the ECO's extraction was +2.06 ps in sign-off's
-# at FF, so the target keeps 5 ps.
-export ECO_HOLD_TARGET ?= 5
+# at FF; on release_attempt_11's, +4.30 ps was -0.41 ps on a scan link whose capture clock came 59 ps after
+# its launch clock, so the target keeps 8 ps.
+export ECO_HOLD_TARGET ?= 8
 export ECO_SETUP_FLOOR ?= 5
 # The setup swaps aim this many ps past zero, against the difference between this flow's extraction and
 # sign-off's (0.54 ps on release_attempt_9).

@@ -145,15 +145,23 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_con
 # The legaliser may still move a new cell some way, and the routes change under it. In one trial of this
 # stage it moved one by 18 um and hold went from +3.0 ps after its repair to -7.50 ps (scan_enable_gates);
 # in another it moved one by 16.5 um and setup went from +10.05 to -5.90 ps (clock_leaves). Setup and then
-# hold are repaired again on the legalised routes while either misses, twice at most.
-for {set round 1} {$round <= 3} {incr round} {
+# hold are repaired again on the legalised routes while either misses, three times at most. Scan links
+# that fell below SCAN_HOLD_MARGIN on the legalised routes get a buffer too, so that every short link has
+# a cell that the routed database's ECO can swap: in a trial of this stage from release_attempt_11's
+# placement the first pass buffered 333 links, and 70 were below 12 ps at the stage's end, down to 3.60 ps
+# (scan_link_hold).
+for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -global_routing
   set setup_slack [sta::worst_slack_cmd max]
   set hold_slack [sta::worst_slack_cmd min]
-  puts [format "TIMING AFTER LEGALISATION round %d: setup %.2f ps, hold %.2f ps" $round \
-    [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
-  if {$setup_slack >= 0 && $hold_slack >= 0 || $round == 3} break
+  set low_links [llength [scan_link_slacks $::env(SCAN_HOLD_MARGIN)]]
+  puts [format "TIMING AFTER LEGALISATION round %d: setup %.2f ps, hold %.2f ps, %d scan inputs below %s ps" \
+    $round [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $low_links $::env(SCAN_HOLD_MARGIN)]
+  if {$setup_slack >= 0 && $hold_slack >= 0 && ($low_links == 0 || $round > 2) || $round == 4} break
   if {$setup_slack < 0} { repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 }
+  if {$round <= 2} {
+    puts "SCAN LINK HOLD after legalisation: [scan_link_buffers $::env(SCAN_HOLD_MARGIN)] scan inputs buffered"
+  }
   hold_front_fixed
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   release_front
