@@ -97,3 +97,5 @@ spares_grt,d93fdab,grt,10.14,n/a,n/a,3.01,0,n/a,48640,53.5,n/a,"trial at eight t
 spares_grt_margin20,d93fdab,grt,4.01,n/a,n/a,3.13,0,n/a,n/a,53.5,n/a,"trial as spares_grt with the tree stage's slew margin at 20 % (four threads, from spares_grt's placement): 194 slew violations, 151 buffers on 69 nets, 142 resized; global route stage 107 buffers on 45 nets and 86 on 43; no overflow; 772049 um; scan enable tree 367 buffers after the tree and after global routing, worst slew on it 263.9 ps on the tree stage's estimates and 325.5 ps on the global route stage's (gate_scan_enable_1016737/A, over the 320 ps limit); not taken"
 spares_place,15f0d6f,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,53.5,n/a,"trial: the place stage at eight threads from release_attempt_10's global placement with the spare grid at 17 um and the control logic at 14 um: 70 groups (32 grid, 4 ring, 23 gap, 11 control), 980 cells with ties; utilization after global placement 53.0 % without them and 53.5 % with; check_spares on its database PASS: 42742 logic cells, 40954 in the open rows at most 18.55 um from the nearest spare of each type and 1788 in channels between macros at most 35.15 um; each failing-input case failed as expected"
 release_attempt_11,add9172,signoff,2.36,0.0,n/a,-0.41,0,0,48752,56.8,n/a,"make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record from a clean clone of 15f0d6f with an empty build folder (23:44 UTC) through detailed routing; ECO stopped on its own check (fanout15984 BUFx2_ASAP7_75t_SL to BUFx3_ASAP7_75t_SL, a size change); continued at add9172 in the same build folder from the ECO on (03:05 UTC; synthesis to detailed routing kept, inputs unchanged); 70 spare groups (980 cells, 2.05 % of 47772 logic cells); utilization after global placement 53.0 % without spares 53.5 % with; tree stage 337 buffers on 161 nets; scan enable tree 490 buffers after the tree, after global routing and final (617 on release_attempt_10); global route stage 52 buffers on 26 nets and 92 on 49, setup +4.48 ps hold +3.11 ps, no overflow, worst tree slew 317.8 ps on its estimates; detailed routing 00:18 to 02:57 UTC, 33 iterations (48610 21312 19501 4547 1876 1051 626 426 291 237 130 107 102 106 93 90 68 68 50 35 26 19 13 13 13 13 13 4 4 3 3 3 0), 2 h 39 min, cpu 12 h 58 min, peak 25.4 GB, 664394 um, 785367 vias, no antenna violation; ECO -74.74 ps setup and -8.83 ps hold before; 41 setup swaps (+2.36 ps); 500 hold swaps to SRAM (+4.30 ps, no swap left); 7 slew drivers; 2 clock leaves RVT to SLVT, 7 clock pins left over 60 ps at TT; sign-off SIGNOFF FAIL: 26 passed, failed slack (hold -0.41 ps at FF, func and shift, one scan link in the register file) and clocks (clock-pin slew 65.99 ps at TT, 8 pins of clknet_3_7__leaf_core_clock_trunk17048_regs); electrical pass (worst slew 0.317 ns SS, 0.2978 TT, 0.2948 FF); setup +2.36 SS +191.11 TT +286.62 FF; hold +15.87 SS +10.09 TT; port skew core 60.1 ps SS; IR 2.04 % VDD 2.20 % VSS; power 18.024 mW, leakage 0.327 mW; own checks scan-sim reset-sim sram-idle power-ratio (idle 13.5 %, quarter 38.0 %) check-layout (48752 instances, SLVT 3.3 %, 56.8 % final) check-spares (19.63 um open rows, 35.15 um channels) PASS"
+scan_link_hold,acfc486,grt,6.05,n/a,n/a,3.12,n/a,n/a,n/a,n/a,n/a,"trial at eight threads from release_attempt_11's placement: tree stage with the builder's dummy loads moving with their leaf buffer (99 leaves moved to their sinks, 48 on release_attempt_11; clknet_3_7__leaf_core_clock_trunk17048_regs from (79.3, 123.9) in the inbound queue's channel to (94.9, 118.8) beside its sinks; core skew 192.3 ps at SS on the tree stage's estimates, 190.8 on release_attempt_11); global route stage with scan links under 12 ps of hold buffered once before its last hold repair: 333 BUFx2 on scan inputs, the legalisation of 793 new and resized cells then moved one by 18.6 um and took setup to -15.10 ps and -16.96 ps in the first two rounds after legalisation, +6.05 ps in the third; hold +3.12 ps; 70 scan inputs below 12 ps at the stage's end, worst 3.60 ps; 781479 um of global routes; scan enable tree worst slew 329.4 ps on the stage's estimates (317.8 on release_attempt_11); taken with a second pass on the legalised routes (scan_link_hold_loop)"
+scan_link_hold_loop,c255c3a,grt,6.05,n/a,n/a,3.12,0,n/a,n/a,n/a,n/a,"trial as scan_link_hold (same tree stage database) with scan links buffered again after legalisation while below 12 ps, in the first two rounds: 333 buffered before the last hold repair, 72 more in the first round after legalisation; setup -15.10 ps, -31.41 ps and +6.05 ps after the three legalisations, hold +3.12 ps; 0 scan inputs below 12 ps at the stage's end; no overflow; 781479 um of global routes before the repairs; scan enable tree worst slew 329.4 ps on the stage's estimates (gate_scan_enable_1216721/A); taken (release_attempt_12)"

@@ -129,8 +129,10 @@ Open:
 - Release 1.1 is not signed off: on `release_attempt_11` clock-pin slew is 65.99 ps at TT (eight pins of one
   leaf, limit 60 ps) and hold at FF -0.41 ps on one scan link. The leaf's fix is at the tree stage (a leaf
   with a dummy load is not moved to its sinks, and this one stayed in the inbound queue's channel); the
-  hold miss needs a larger margin for scan links before routing, since the ECO cannot add delay there. Each
-  needs a new release run from the tree stage on.
+  hold miss needs a larger margin for scan links before routing, since the ECO cannot add delay there. Both
+  fixes are in the flow from `c255c3a` on (the tree stage moves dummy loads with their leaf; the global route
+  stage buffers scan links under 12 ps of hold; the ECO's hold target is 8 ps), judged at global routing in
+  the trials `scan_link_hold` and `scan_link_hold_loop`; no release run of that flow has ended yet.
 - Detailed routing of release 1.1 took 33 iterations and 2 h 39 min against the aim of 22 iterations and
   2 h 25 min (`release_attempt_9`); one form was run (the tree stage's repair at a 25 % slew margin).
 - `release_attempt_11` ran from a clean clone of `15f0d6f` through detailed routing and was continued at
@@ -149,9 +151,12 @@ What the sign-off command leaves open stands in `signoff/pending`, the project's
 | Row | Figure | Run |
 |---|---|---|
 | `release_mutants` | 18 of 20 control mutants caught by the testbench alone (20 of 20 with the white-box bench) | sign-off `mutants` |
-| `ppe:clocks:slew/*/TT` | clock-pin slew 65.99 ps at TT (limit 60 ps), 8 pins of one leaf left in the inbound queue's channel | `release_attempt_11`, sign-off `clocks` |
-| `ppe:slack:hold/*/FF` | hold -0.41 ps at FF on one scan link in the register file | `release_attempt_11`, sign-off `slack` |
 | `route_aim` | detailed routing 33 iterations and 2 h 39 min against the aim of 22 and 2 h 25 min | `release_attempt_11`, route log |
+
+The rows for `release_attempt_11`'s clock-pin slew at TT and hold at FF left the list at `8f0b361`: the
+flow from `c255c3a` on carries their fixes (run record *Closure at the frozen outline*, section *The clock
+leaf and the scan links' hold (release 1.1, second run)*), and until a release run of that flow ends, both
+misses stand as open above.
 
 ## Building and testing
 
