@@ -53,10 +53,13 @@ The figures of both releases side by side are in the run record *Release 1.1 aga
 Open in 1.1
 ~~~~~~~~~~~
 
-- The two sign-off misses above. The leaf stayed in the channel because the tree stage does not move a
+- The two sign-off misses above. The leaf stayed in the channel because the tree stage did not move a
   leaf with a dummy load among its sinks to their centre; the hold miss is on a link that the ECO cannot
-  slow. Both need a new release run from the tree stage on.
-- Detailed routing's 33 iterations and 2 h 39 min miss the aim of 22 iterations and 2 h 25 min.
+  slow. The flow from ``c255c3a`` moves such leaves, buffers scan links under 12 ps of hold at the global
+  route stage and aims the ECO's hold swaps at 8 ps; its release run ``release_attempt_12`` was stopped in
+  detailed routing with 12 violations left after 30 iterations and 4 h 07 min, so no sign-off has judged them.
+- Detailed routing's 33 iterations and 2 h 39 min miss the aim of 22 iterations and 2 h 25 min; its last
+  iterations work at the register file's cluster of clock gates and subtree roots.
 - A single clean run of one commit through sign-off.
 
 The two sign-off misses and the route aim stand in the sign-off pending list with their figures, beside

@@ -45,7 +45,10 @@ failed:
 Detailed routing took 33 iterations and 2 h 39 min (4 h 59 min on `release_attempt_10`, 2 h 25 min on
 `release_attempt_9`). The spares, their own check and the before-and-after table are below; the run is
 recorded in the run record *Closure at the frozen outline*, section *The release run at 15f0d6f, continued
-at add9172*, with the fix that each miss needs.
+at add9172*, with the fix that each miss needs. Both fixes are in the flow from `c255c3a`; its release run
+`release_attempt_12` was stopped in detailed routing (12 violations left after 30 iterations and 4 h 07 min), so
+release 1.1 has no sign-off result of that flow yet (section *The release run at c255c3a (stopped in
+detailed routing)* of the same record).
 
 ![Spare groups of release_attempt_11](doc/images/ppe_spares.png)
 
@@ -132,13 +135,23 @@ Open:
   hold miss needs a larger margin for scan links before routing, since the ECO cannot add delay there. Both
   fixes are in the flow from `c255c3a` on (the tree stage moves dummy loads with their leaf; the global route
   stage buffers scan links under 12 ps of hold; the ECO's hold target is 8 ps), judged at global routing in
-  the trials `scan_link_hold` and `scan_link_hold_loop`; no release run of that flow has ended yet.
-- Detailed routing of release 1.1 took 33 iterations and 2 h 39 min against the aim of 22 iterations and
-  2 h 25 min (`release_attempt_9`); one form was run (the tree stage's repair at a 25 % slew margin).
+  the trials `scan_link_hold` and `scan_link_hold_loop`. Its release run `release_attempt_12` (clean clone of
+  `c255c3a`, 05:34 UTC) repeated those trials through global routing (setup +6.05 ps, hold +3.12 ps, no scan
+  input below 12 ps, no overflow) and was stopped in detailed routing after 30 iterations and 4 h 07 min with 12
+  violations left, since the ECO, fill and sign-off could not end within the working session: no sign-off
+  has judged the fixes.
+- Detailed routing of release 1.1 took 33 iterations and 2 h 39 min on `release_attempt_11` and had not ended
+  after 30 iterations and 4 h 07 min on `release_attempt_12`, against the aim of 22 iterations and 2 h 25 min
+  (`release_attempt_9`). On every release run its last iterations work in x 80 to 120 um, y 60 to 100 um,
+  where the register file's clock gates and their subtrees' first buffers stand at one centre (about 250 of
+  the tree's largest cells among 3,100 to 3,230 cells in 800 um2); padding them at the tree stage did not
+  spread them (trial `clock_cell_padding`). Run record *Closure at the frozen outline*, section *The release
+  run at c255c3a (stopped in detailed routing)*.
 - `release_attempt_11` ran from a clean clone of `15f0d6f` through detailed routing and was continued at
   `add9172` from the ECO on; a single clean run of one commit through sign-off is still to be made for 1.1.
 - On release 1.0, hold at FF is met by 1.3 ps on a scan link in the register file, and setup at SS by 3.06 ps.
-- The register file's 64 clock gates sit at one spot (their sinks' centres coincide).
+- The register file's 64 clock gates sit at one spot (their sinks' centres coincide), with their subtrees'
+  first buffers: the area where detailed routing spends its tail.
 - The core tree's mean insertion is 464.8 ps at SS on release 1.0 (464.0 ps on `release_attempt_11`), above
   the 300 to 350 ps of the port budgets.
 - A release counts the testbench alone, which leaves two control mutants that no port shows: an SRAM enable
@@ -151,12 +164,9 @@ What the sign-off command leaves open stands in `signoff/pending`, the project's
 | Row | Figure | Run |
 |---|---|---|
 | `release_mutants` | 18 of 20 control mutants caught by the testbench alone (20 of 20 with the white-box bench) | sign-off `mutants` |
-| `route_aim` | detailed routing 33 iterations and 2 h 39 min against the aim of 22 and 2 h 25 min | `release_attempt_11`, route log |
-
-The rows for `release_attempt_11`'s clock-pin slew at TT and hold at FF left the list at `8f0b361`: the
-flow from `c255c3a` on carries their fixes (run record *Closure at the frozen outline*, section *The clock
-leaf and the scan links' hold (release 1.1, second run)*), and until a release run of that flow ends, both
-misses stand as open above.
+| `ppe:clocks:slew/*/TT` | clock-pin slew 65.99 ps at TT (limit 60 ps), 8 pins of one leaf left in the inbound queue's channel; fix in the flow from `c255c3a`, not yet through sign-off | `release_attempt_11`, sign-off `clocks` |
+| `ppe:slack:hold/*/FF` | hold -0.41 ps at FF on one scan link in the register file; fix in the flow from `c255c3a`, not yet through sign-off | `release_attempt_11`, sign-off `slack` |
+| `route_aim` | detailed routing 33 iterations and 2 h 39 min against the aim of 22 and 2 h 25 min; 12 violations left after 30 iterations and 4 h 07 min on `release_attempt_12`, stopped | `release_attempt_11`, `release_attempt_12`, route logs |
 
 ## Building and testing
 
@@ -190,7 +200,8 @@ matching `.expected` file. `make bench-fails` does the same for the testbench wi
 `tests/cases/bench_*.patch`, run with the plusargs of each case's `.args` file.
 
 `make signoff` rebuilds the layout from a clean checkout as far as its inputs changed (synthesis to fill,
-about four and a half hours at eight threads on release 1.1's flow, most of it detailed routing), writes the GDS and views, runs `signoff
+four and a half hours at eight threads on `release_attempt_11`, most of it detailed routing, whose time
+varies: `release_attempt_12`'s had not ended after 4 h), writes the GDS and views, runs `signoff
 run signoff/ppe.toml` whole (`SIGNOFF_FLAGS=--record` records its figures in `runs/signoff.csv`), and then
 the own checks, each of which is also shown failing on its bad input in `tests/cases/`. `release_attempt_10`
 took 6 h 46 min from a clean clone (5 h 32 min to the end of detailed routing, 1 h 14 min from the ECO on);
