@@ -50,6 +50,12 @@ at add9172*, with the fix that each miss needs. Both fixes are in the flow from 
 release 1.1 has no sign-off result of that flow yet (section *The release run at c255c3a (stopped in
 detailed routing)* of the same record).
 
+![Global route database of release_attempt_12](doc/images/ppe_5_1_grt.png)
+
+The latest database of the flow, `release_attempt_12`'s global route stage (`c255c3a`; `make
+doc-image-stage DOC_IMAGE_STAGE=5_1_grt` on its build folder); its detailed routing was stopped, so the
+filled picture at the top stays `release_attempt_11`'s.
+
 ![Spare groups of release_attempt_11](doc/images/ppe_spares.png)
 
 The spare groups on `release_attempt_11`'s final database (`make doc-spare-image`): 32 on the grid, 23 at its
@@ -129,7 +135,8 @@ Closed:
   (worst 0.317 ns at SS), and detailed routing in 2 h 39 min instead of 4 h 59 min.
 
 Open:
-- Release 1.1 is not signed off: on `release_attempt_11` clock-pin slew is 65.99 ps at TT (eight pins of one
+- Release 1.1 is not signed off (pending rows `ppe:clocks:slew/*/TT` and `ppe:slack:hold/*/FF`): on
+  `release_attempt_11` clock-pin slew is 65.99 ps at TT (eight pins of one
   leaf, limit 60 ps) and hold at FF -0.41 ps on one scan link. The leaf's fix is at the tree stage (a leaf
   with a dummy load is not moved to its sinks, and this one stayed in the inbound queue's channel); the
   hold miss needs a larger margin for scan links before routing, since the ECO cannot add delay there. Both
