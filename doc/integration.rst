@@ -221,24 +221,24 @@ From release 1.1, which is not yet signed off (see the release notes), the block
 cells for functional fixes made in metal and vias alone, 980 cells in all with their ties. Release 1.0 and
 its views, whose figures the rest of this note gives, have none. Each group ``NN`` (``00`` to ``69``) holds twelve RVT spares and two tie cells:
 
-==========  ========================  ==========================================================
-Type        Instance                  Cell
-==========  ========================  ==========================================================
-inverters   ``spare_gNN_inv1``,       ``INVx1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
-            ``spare_gNN_inv2``
-buffers     ``spare_gNN_buf2``,       ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
-            ``spare_gNN_buf4``
-NAND, NOR   ``spare_gNN_nand2``,      ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
-            ``spare_gNN_nor2``
-AOI, OAI    ``spare_gNN_aoi22``,      ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
-            ``spare_gNN_oai22``
-XOR, XNOR   ``spare_gNN_xor2``,       ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
-            ``spare_gNN_xnor2``
-multiplexer ``spare_gNN_ao22``        ``AO22x1_ASAP7_75t_R`` with ``spare_gNN_inv1`` on the select
-flop        ``spare_gNN_dff``         ``DFFHQNx1_ASAP7_75t_R``, no scan, no reset
-ties        ``spare_gNN_tiehi``,      ``TIEHIx1_ASAP7_75t_R`` on net ``spare_gNN_hi``,
-            ``spare_gNN_tielo``       ``TIELOx1_ASAP7_75t_R`` on net ``spare_gNN_lo``
-==========  ========================  ==========================================================
+===========  ========================  ==========================================================
+Type         Instance                  Cell
+===========  ========================  ==========================================================
+inverters    ``spare_gNN_inv1``,       ``INVx1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
+             ``spare_gNN_inv2``
+buffers      ``spare_gNN_buf2``,       ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+             ``spare_gNN_buf4``
+NAND, NOR    ``spare_gNN_nand2``,      ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+             ``spare_gNN_nor2``
+AOI, OAI     ``spare_gNN_aoi22``,      ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+             ``spare_gNN_oai22``
+XOR, XNOR    ``spare_gNN_xor2``,       ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+             ``spare_gNN_xnor2``
+multiplexer  ``spare_gNN_ao22``        ``AO22x1_ASAP7_75t_R`` with ``spare_gNN_inv1`` on the select
+flop         ``spare_gNN_dff``         ``DFFHQNx1_ASAP7_75t_R``, no scan, no reset
+ties         ``spare_gNN_tiehi``,      ``TIEHIx1_ASAP7_75t_R`` on net ``spare_gNN_hi``,
+             ``spare_gNN_tielo``       ``TIELOx1_ASAP7_75t_R`` on net ``spare_gNN_lo``
+===========  ========================  ==========================================================
 
 The inputs of ``nand2`` and ``oai22`` are on ``spare_gNN_hi`` and every other spare input, the flop's clock
 and data included, on ``spare_gNN_lo``; every spare output is open. The spares are in the final netlist,
