@@ -175,11 +175,11 @@ sign-off command, the project's own scripts and the Murphi models.
        context), ``test=config``
    * - R8
      - The timing budgets left out the 5 % derate on the unshared clock path (about 25 ps with unit gates
-       250 ps before their flops), the 30 ps skew allowed at port registers and about 200 ps of hold buffers
-       on SRAM inputs.
+       250 ps before their flops), the skew allowed at port registers (5 % of the period) and about 200 ps
+       of hold buffers on SRAM inputs.
      - low
      - All three are in the stage and port tables. The S3 paths lack 26 and 90 ps in RVT and gain about 75
-       and 55 ps with LVT, S0 keeps 50 ps, and the tightest port is ``out_ready`` at 127 ps.
+       and 55 ps with LVT, S0 keeps 50 ps, and the tightest port is ``out_ready`` at 96 ps.
      - setup at SS with extracted parasitics and 5 % OCV, port budgets and skew at port registers
    * - R9
      - The unit table gave estimated flops and cells (about 6,800 and 37,700), which the trial synthesis
@@ -189,10 +189,11 @@ sign-off command, the project's own scripts and the Murphi models.
        figures replace the estimates.
      - trial synthesis and placement at four contexts
    * - R10
-     - The receiver's buffering bound counted 128 outbound headers, but the output register and skid hold two
-       more, 130 in all.
+     - The receiver's buffering bound did not say whether the output register and skid hold headers beyond
+       the egress queue's 128.
      - low
-     - The bound is (132 + ``CONTEXTS``) x h + 130 headers, 402 for h = 2 at four contexts.
+     - The egress queue's count of 128 includes the output register and skid, so the bound is
+       (132 + ``CONTEXTS``) x h + 128 headers, 400 for h = 2 at four contexts and 404 at six.
      - ``test=backpressure``, protocol model in Murphi with and without the receiver rule
    * - R11
      - At two or three contexts the die can be under 125 um high, so the north row of bumps falls outside and

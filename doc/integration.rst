@@ -21,8 +21,8 @@ Item                        Value
 Die                         200.88 x 133.92 um, 1.5:1, long side west to east, origin at the
                             south-west corner
 Core inset                  2.16 um on each side
-Utilization                 53.0 % after global placement, 56.1 % final, macros included
-Instances                   47,099 placed cells, fill and taps aside
+Utilization                 53.0 % after global placement, 56.5 % final, macros included
+Instances                   47,879 placed cells, fill and taps aside
 Macros                      2 ``fakeram_256x128``, 4 ``fakeram_256x64``, 4 ``fakeregfile_128x64``
 Signal layers               M1 to M7, obstructed over the whole outline in the abstract
 Supply layers               M8 and M9 carry VDD and VSS only. The chip must not route signals on
@@ -97,15 +97,22 @@ Ports                                          Clock           Budget outside (f
 ``in_valid``, ``in_header``, ``in_ready``      ``core_clk``    560 ps in and out       as func
 ``out_valid``, ``out_header``, ``out_ready``   ``core_clk``    625 ps in and out       as func
 ``ring_in``, ``ring_out``                      ``fabric_clk``  400 ps in and out       as func
-``scan_in``, ``scan_out``                      chain's clock   3.0 ns in and out       3.0 ns
+``scan_in``, ``scan_out``                      chain's clock   375 ps in and out on    3.0 ns
+                                                               chains 0 to 13
+                                                               (``core_clk``), 300 ps
+                                                               on 14 and 15
+                                                               (``fabric_clk``)
 ``core_rst_n``, ``fabric_rst_n``               asynchronous    one cycle of the own    one cycle
                                                                clock to the
                                                                synchroniser
 =============================================  ==============  ======================  ===============
 
 ``in_ready`` and ``out_valid`` come from flops masked only by the synchronised core reset. ``out_ready`` goes
-into no more than a pop decision and a flop. The registers on each port's paths lie within 30 ps of their
-clock's mean arrival.
+into no more than a pop decision and a flop. Sign-off holds the registers on each port's paths within 5 % of
+the period of their clock's mean arrival, 62.5 ps on ``core_clk`` and 50 ps on ``fabric_clk``. At SS the
+farthest core port register stood 51.7 ps after the mean. The inbound queue's macros, which capture
+``in_header`` and ``in_valid``, are clocked ahead of the mean on purpose, to give them their hold, and stay
+inside the window. The ring flops' spread is given under *Ring segment*.
 
 Clocks
 ------
@@ -130,8 +137,7 @@ Clock           SS          TT          FF
 ==============  ==========  ==========  ==========
 
 At SS the core registers spread from 414.1 to 518.7 ps and the ring flops from 217.7 to 225.5 ps
-(``make check-layout`` on the same database). The skew between the core clock's port registers is 51.7 ps at
-SS, against 62.5 ps allowed.
+(``make check-layout`` on the same database).
 
 Ring segment
 ------------
@@ -184,8 +190,8 @@ Outbound receiver rule
 The engine stops accepting inbound headers when its inbound queue is full, and stops issuing when its egress
 queue is full. The receiver of ``out_header`` must therefore keep accepting while its own sends to this
 engine are blocked, or two engines that send to each other can deadlock. With its inbound side blocked, an
-engine can still send up to (132 + ``CONTEXTS``) x h + 130 headers, where h is the number of headers each of
-its handlers pushes. At the six contexts of this release that is 138 x h + 130, or 406 for h = 2. The
+engine can still send up to (132 + ``CONTEXTS``) x h + 128 headers, where h is the number of headers each of
+its handlers pushes. At the six contexts of this release that is 138 x h + 128, or 404 for h = 2. The
 receiver must hold or pass on that many without waiting for ``in_ready``. The interface note gives the rule
 (section *Ordering*), and the model-checking note gives the case that deadlocks without it.
 

@@ -79,7 +79,7 @@ A header of type 63 is a configuration packet. Its operation is in bits [121:118
 ==========  ===============  =====================================================================================
 Operation   Name             Action
 ==========  ===============  =====================================================================================
-0           control          enable bit = bit [0]. Other bits are reserved.
+0           control          enable bit = bit [0]
 1           code low         bits [63:0] are staged as the low half of a microinstruction.
 2           code high        microinstruction at address [72:64] = {bits [63:0], staged low half}
 3           dispatch         dispatch table entry [69:64] = {valid [16], start address [8:0]}
@@ -88,8 +88,11 @@ Operation   Name             Action
 6 to 15     (none)           the packet is consumed with no effect
 ==========  ===============  =====================================================================================
 
-The staged low half is not reset. A code-high packet with no code-low packet since reset writes an undefined
-low half. A microinstruction is therefore written by a code-low packet followed by a code-high packet.
+Bits that the table does not name, and the control packet's other bits, are ignored.
+
+The staged low half is kept for every later code-high packet until the next code-low packet. A code-high
+packet with no code-low packet since reset writes an undefined low half. A microinstruction is therefore
+written by a code-low packet followed by a code-high packet.
 
 Every configuration packet is a barrier. It waits in the dispatch window until every older message has
 finished its handler, no instruction is in the pipeline, no directory read is outstanding, the directory's
@@ -259,9 +262,10 @@ Ordering
 Messages and configuration packets are taken from the inbound queue in arrival order into a four-entry
 dispatch window. A message starts its handler on an idle context when no running handler holds the same
 directory set and no configuration packet is older than it in the window. The oldest message that can start
-does start, so a message that waits for its set does not hold up messages to other sets. Each context runs
-one handler at a time, and issues at most one microinstruction every four cycles. A message goes to the
-lowest-numbered idle context, which the microcode can read as the context number. The sequencer issues one
+does start, so a message that waits for its set does not hold up messages to other sets. Each context runs one
+handler at a time, and issues at most one microinstruction every four cycles within a handler. The first
+instruction of its next handler can issue three cycles after the previous handler's last. A message goes to
+the lowest-numbered idle context, which the microcode can read as the context number. The sequencer issues one
 microinstruction per cycle, from the contexts that are ready, in round-robin order.
 
 The outcome where requests meet on one resource is as follows.
@@ -292,20 +296,19 @@ Egress queue full                                       no header is lost. The s
 Inbound queue full                                      ``in_ready`` is low and nothing is accepted
 ======================================================  ==========================================================
 
-The inbound and outbound queues hold 128 headers each, and the output register and its skid hold two more
-outbound headers, so up to 130 can wait for ``out_ready``. Because the engine can stop accepting headers while
-its outbound queue is full, a circular wait between two engines is possible unless one side breaks it. The
-receiver of ``out_header`` must keep accepting headers while its own sends to this engine are blocked, and
-needs buffering sized for that. The model-checking note gives the case that deadlocks without this rule.
+The inbound and outbound queues hold 128 headers each. The outbound 128 include the output register and its
+skid, so at most 128 wait for ``out_ready``. Because the engine can stop accepting headers while its outbound
+queue is full, a circular wait between two engines is possible unless one side breaks it. The receiver of
+``out_header`` must keep accepting headers while its own sends to this engine are blocked, and needs buffering
+sized for that. The model-checking note gives the case that deadlocks without this rule.
 
 Throughput
 ----------
 
-A handler of eight microinstructions takes 32 cycles on its context, so with ``CONTEXTS`` contexts the
-engine completes one message every 32 / ``CONTEXTS`` cycles, and at best one every 8 cycles, the issue rate.
-The directory loop is five cycles from issue to the status and entry registers, and the branch loop is four,
-so neither stalls a context that issues every fourth cycle. A handler's first instruction takes its
-context's next issue slot after the previous handler's last instruction.
+A handler of eight microinstructions takes 31 cycles on its context when the next handler follows at once, so
+with ``CONTEXTS`` contexts the engine completes one message every 31 / ``CONTEXTS`` cycles, and at best one
+every 8 cycles, the issue rate. The directory loop is five cycles from issue to the status and entry
+registers, and the branch loop is four, so neither stalls a context that issues every fourth cycle.
 
 Resets
 ------

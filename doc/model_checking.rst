@@ -164,7 +164,7 @@ reset sweep and configuration packets. It contains only the stalls and bypasses 
 - A context issues in the cycle after its previous instruction's S3. S0 takes the next ready context after the
   last one to issue, round robin. It has no limit for the pending buffer.
 - The end bit is decoded in S1, and the context and its set are free from the next cycle. A grant then loads
-  the context, whose first instruction takes its next issue slot.
+  the context, whose first instruction issues once the previous handler's last instruction has left S3.
 - A read sends its set to every way in S2, and the ways sample it at the end of the cycle. In S3 each way's
   data is replaced by a pending entry of the same set and way, including the entry that drains in that cycle.
 - A write enters the pending buffer at the end of S4. It merges into an entry of the same set and way, except
@@ -277,6 +277,8 @@ What it leaves out
   cycle, and its ghost calls a write the latest when it reaches S4, so a barrier that acted with a write still
   in S2 to S4 would not be seen as an error here.
 - The egress queue, whose issue condition is the stall input, and the refusal and raw-answer pushes.
+- The early first issue of a handler. The model issues a handler's first instruction four cycles after the
+  previous handler's last, and the RTL issues it one cycle earlier.
 - The dispatch window and its order. The grant takes any idle context and any free set, where the RTL takes the
   lowest idle context and the oldest message, so the model covers more schedules than the RTL has.
 
