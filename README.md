@@ -185,8 +185,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 mutants and coverage checks, the model's tests, the unit benches and the testbench's failing cases, the flow
 through global placement with its checks, `signoff run --early` on the placed database, and the floorplan
 and scan check with its failing case. A clean
-clone with `HOME` unset ran `.ci/run` in 674 s (commit `d0128f7`, on an idle machine; 637 s on `a307d5b` at
-the lowest priority beside a release run's detailed routing).
+clone with `HOME` unset ran `.ci/run` in 837 s (commit `5fb13d4`, on an idle machine;
+674 s on `d0128f7`).
 
 The white-box bench (`tb/ppe_whitebox_tb.sv`) runs the testbench with monitors bound to the directory
 macros and to every clock gate cell, so they are found in the RTL and in the flattened netlist of the
