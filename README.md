@@ -175,6 +175,11 @@ What the sign-off command leaves open stands in `signoff/pending`, the project's
 | `ppe:slack:hold/*/FF` | hold -0.41 ps at FF on one scan link in the register file; fix in the flow from `c255c3a`, not yet through sign-off | `release_attempt_11`, sign-off `slack` |
 | `route_aim` | detailed routing 33 iterations and 2 h 39 min against the aim of 22 and 2 h 25 min; 12 violations left after 30 iterations and 4 h 07 min on `release_attempt_12`, stopped | `release_attempt_11`, `release_attempt_12`, route logs |
 
+The two sign-off rows by their keys as `signoff/pending` spells them, each matching its check's items in every mode:
+
+- ppe:clocks:slew/*/TT (the clock-pin slew at TT)
+- ppe:slack:hold/*/FF (hold at FF)
+
 ## Building and testing
 
 The tools the project needs are the installed `signoff` command (the project's sign-off), OpenROAD, Yosys
